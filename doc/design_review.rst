@@ -1,0 +1,148 @@
+FEC block design review
+=======================
+
+The table keeps the result of the design review of the FEC block. Each row
+is a fault that was shown in the plan with a concrete failing case, together
+with its severity, the fix that the FEC block specification and interface
+now carry, and the test or run that covers it. R1 to R10 were found before
+design work started, and R11 and R12 were found later by reading the plan
+again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - No.
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Tile 0 is followed by a packet with kernel B and then tile 1. If B
+       becomes active at the first beat of tile 1, map 0 still has about
+       3,260 cycles of batches to run and is computed mostly with B. At full
+       load the theta of group k is also overwritten while its shots are
+       still in the dose pipeline.
+     - Serious
+     - At beat 0 of each tile the staged set is copied into that tile
+       buffer's own copy. The convolver takes a working copy when the tile's
+       row pass starts, theta is saved with the map, and each shot reads
+       theta together with its exposure.
+     - Config run, and the kernel changes of the workload run
+   * - R2
+     - An empty group 0 puts its group end at the queue head about 515
+       cycles after tile 0 starts, while map 0 completes near cycle 3,800. If
+       the group end frees map buffer 0 as it leaves the queue, map 0 marks
+       the buffer full afterwards and nothing frees it again. Map 2 then
+       waits forever, and ingress hangs once group 2 fills the queue.
+     - Serious
+     - A group end waits at the queue head until its map is complete, as a
+       shot does, and frees the map buffer when it passes the exposure
+       lookup.
+     - Groups run
+   * - R3
+     - With batches back to back a lane's sum is final for one cycle only,
+       because the next batch clears the accumulator. A single rounder that
+       reads one lane a cycle finds the next batch's first product in lane 1.
+       Stalling the lanes instead costs about 15 cycles a batch, or about
+       6,100 cycles a map.
+     - Serious
+     - Each lane has a 36-bit result register, loaded at the end of a batch,
+       and two rounders read two results a cycle during the next batch.
+     - Workload run (bit-exact maps and ``map_cycles``), convolver test
+   * - R4
+     - At 18 lanes every batch spans two segments and the next batch needs a
+       third, so a window of two segment slots waits 5 to 8 cycles at each
+       load and a map takes about 3,900 cycles. At 12 lanes every fourth
+       batch waits. A single rounder cannot take 18 results in 17 cycles.
+     - Moderate
+     - The window keeps three segment slots, and there are two rounders.
+     - Convolver test at 12, 16 and 18 lanes, which prints the cycles per map
+   * - R5
+     - While ``out_ready`` is low, five packets with rejected kernels
+       arrive. They take no queue entry, so ingress keeps taking them, and
+       the fifth status finds the four-entry status FIFO full. The block
+       cannot both drop no status and report a count of dropped ones.
+     - Moderate
+     - While the status FIFO is full, ingress holds any record that would
+       raise a status. There is no overflow count.
+     - Status run
+   * - R6
+     - ``core_rst_n`` is low for one cycle. The free-clock flops are reset,
+       but a unit whose gate was closed gets its next edge only after the
+       reset has ended, so a staged packet or queued shots survive and come
+       out after the reset. If the enable flops reset to off, no reset length
+       reaches those units.
+     - Serious
+     - Reset forces every unit gate enable on and enters every
+       register-level enable. The minimum reset is 8 cycles, and both ports
+       stay closed while any reset stage is active.
+     - Reset run
+   * - R7
+     - Upstream drops one beat of tile k. A pure beat count closes tile k on
+       beat 0 of tile k + 1, and every later tile is one beat off. Group k
+       then waits for a map whose last beat is still behind it in the
+       stream, so ingress hangs once 128 shots fill the queue. A reset of
+       this block alone in mid-tile does the same.
+     - Serious
+     - A tile closes at ``in_last`` or at beat 511, whichever comes first,
+       and a mismatch is a framing error, which is fatal (R12). After any
+       reset upstream restarts at tile 0 and group 0.
+     - Framing run
+   * - R8
+     - At H = 157 um the upper arm is 70.7 um tall, so an 84 um tile-store
+       SRAM against the top edge reaches 13.4 um into the lane block. In the
+       lower arm the row-pass SRAM fills 84 of 86.4 um, and the two 42 um
+       map SRAMs stacked with a halo need 89 um.
+     - Serious
+     - The tile-store SRAMs stand against the top edge and reach 11 um below
+       the notch line. The map SRAMs sit side by side, the row-pass SRAM
+       stands upright in the lower-right corner, and the regions are derived
+       again from these places.
+     - Floorplan check (macro places, orientation, halos, pin edges) and the
+       layout picture of the first placement
+   * - R9
+     - The outline was sized from synthesis before scan insertion. About
+       12,500 flops swapped for scan flops add about 910 um2, so the first
+       placement after scan starts at 57% instead of 54%, and the outline
+       cannot grow.
+     - Moderate
+     - The outline is sized with every flop at scan-flop area and one hold
+       buffer per SRAM input, which gives a core of about 32,000 um2 and H of
+       about 162 um.
+     - Floorplan check of utilization at the first placement after scan
+       insertion
+   * - R10
+     - The SRAM views ask for 50 ps of hold on every input at every corner.
+       With the 10% derate and 8 ps of uncertainty an input needs 58 to
+       63 ps, while an LVT flop at FF gives about 44 ps, so all 982 SRAM
+       inputs miss by 15 to 20 ps in both modes.
+     - Moderate
+     - One hold buffer per SRAM input is budgeted in the pin channels and
+       counted in the outline.
+     - Hold at FF in both modes in the sign-off timing
+   * - R11
+     - Under a rule that tile k + 2 waits for group k to end, tile k + 1's
+       beats are spread among the shots of group k. A group of 3,000 shots
+       drains only after map k is complete at cycle T, so the convolver has
+       no complete tile for about 3,360 cycles, and map k + 1 completes after
+       T + 6,600 against a target of 3,600 cycles. The map rate nearly
+       halves.
+     - Serious
+     - Tile k + 2 may start once group k - 1 has ended, so it interleaves
+       with group k and tile k + 1 is complete before map k. The existing
+       tile and map buffers and the per-buffer configuration copies suffice,
+       and every wait still depends only on earlier records.
+     - Workload run, which interleaves tile k + 2 with group k and prints
+       ``map_cycles``
+   * - R12
+     - Tile k arrives with one extra beat. If framing recovers by beat
+       count, tile k closes at beat 511 with an error, and the stray beat
+       closes a one-beat tile of its own at its ``in_last``. The block then
+       counts one tile more than upstream, and every later shot group is
+       corrected with the map of the tile before its own.
+     - Serious
+     - A framing error is fatal. The block sends its status and holds
+       ``in_ready`` low until reset, while earlier groups still drain.
+       Upstream then resets both blocks and restarts at tile 0.
+     - Framing and status runs

@@ -1,0 +1,697 @@
+FEC block specification
+=======================
+
+Overview
+--------
+
+The FEC block corrects electron-beam shot doses for fogging and long-range
+backscatter in the data path of a VSB mask writer. It takes density tiles and
+shots from the short-range correction block, convolves each density tile with
+a symmetric 33-tap kernel in two separable passes, and rescales every shot's
+dose by the exposure of its coarse cell. The corrected shots go to the shot
+shaper. The data path chip carries four of these blocks, one for each quarter
+of the writing stripe.
+
+The block is hardened as one flat ASAP7 block, with the design level, the
+sign-off configuration and the top module all called ``fec``. It runs on one
+clock, ``core_clk``, at 1.0625 GHz (941 ps), and holds about 50,000 standard
+cells (an estimate until the first synthesis) and eight macros. The top
+module has one parameter, ``LANES``, the number of multiply-accumulate lanes
+in the convolver. It is 16 by default and may be set from 12 to 18 after
+trial synthesis.
+
+The block must sustain two rates:
+
+* one corrected shot a cycle between density beats, and
+* one 32 x 32 exposure map every 3,600 cycles at 16 lanes. Map time scales
+  with 16 / ``LANES``, so the target is 4,800 cycles at 12 lanes and 3,200
+  cycles at 18 lanes.
+
+The ports, record and packet formats, stream rules and the outcome wherever
+two requests meet are given in the FEC block interface. This specification
+describes how the block meets that contract. A bit-exact reference model of
+the arithmetic comes with the design, and the testbench checks every output
+against it.
+
+Data flow and units
+-------------------
+
+A density tile is 64 x 64 cells of 16 bits. Only its central 32 x 32 cells
+produce exposure values, and the 16-cell border is halo that upstream sends
+again with each neighbouring tile. Tile k yields exposure map k, and every
+shot of shot group k looks up one value of map k.
+
+Records enter through the ingress unit. Density beats are written into one of
+two tile buffers, shots and group ends go into the shot queue, and
+configuration beats go to the configuration unit. Once a tile is complete the
+convolver runs its row pass from the tile store into the row-pass buffer,
+then its column pass from the row-pass buffer into one of two map buffers.
+The dose unit takes shots from the head of the queue, looks up the exposure
+of each shot's coarse cell in its group's map, and divides. The egress unit
+merges corrected shots and status packets onto the output port.
+
+=================  ==================  =====================================================
+Instance           Module              Job
+=================  ==================  =====================================================
+``u_reset``        ``fec_reset``       Registers ``core_rst_n`` twice and fans it out to
+                                       the control registers of every unit.
+``u_ingress``      ``fec_ingress``     Skid buffer on the ``in_*`` port, record decode,
+                                       density beat count, framing check, and routing of
+                                       shots and group ends into the shot queue.
+``u_config``       ``fec_config``      Staged kernel and theta, kernel sum check, one bound
+                                       copy per tile buffer, status requests.
+``u_tile_store``   ``fec_tile_store``  Four 256x128 SRAMs as two tile buffers, with their
+                                       full flags.
+``u_conv``         ``fec_conv``        Tile sequencer, working kernel and theta, operand
+                                       window, lanes, result registers, rounders,
+                                       transpose buffer and the row-pass SRAM.
+``u_map_store``    ``fec_map_store``   Two 256x64 SRAMs as two map buffers, with their full
+                                       flags and the theta saved with each map.
+``u_shot_queue``   ``fec_shot_queue``  128-entry FIFO on the two-port 128x64 register file.
+``u_dose``         ``fec_dose``        Exposure lookup, the two products, pipelined
+                                       divider, rounding and saturation.
+``u_egress``       ``fec_egress``      Status FIFO, merge of shots and status packets,
+                                       skid buffer on the ``out_*`` port.
+=================  ==================  =====================================================
+
+SRAMs and clock gates sit behind wrappers (``fec_sram_sp256x128``,
+``fec_sram_sp256x64``, ``fec_rf_2p128x64`` and ``fec_clock_gate``), each of
+which holds one kit macro or cell as ``u_macro`` or ``u_cell``. The block has
+one clock domain and no synchronizer other than the reset pipeline. We write
+our own behavioural models of the three macros, because the kit's model of
+the register file has the wrong ports.
+
+Number formats and arithmetic
+-----------------------------
+
+Every value is unsigned fixed point.
+
+======================  ========  ====================================
+Quantity                Format    Notes
+======================  ========  ====================================
+Density cell            U0.16     Tile input
+Row-pass value          U0.16     Rounded after the row pass
+Exposure E              U0.16     Rounded after the column pass
+Coefficients k0 to k16  U0.16     Symmetric kernel, k(-i) = k(i)
+Theta                   U2.14     Long-range ratio
+Dose d                  16 bits   Code in the writer's units
+======================  ========  ====================================
+
+Each output of a pass, centred on input x(c), is the exact sum
+
+.. math::
+
+   \mathrm{acc} = k_0 \, x(c) + \sum_{i=1}^{16} k_i \big(x(c - i) + x(c + i)\big)
+
+so a lane adds the two mirrored operands first and multiplies a 17-bit sum by
+a 16-bit coefficient. The sum is exact. Its bound is the kernel code sum S =
+k0 + 2 (k1 + ... + k16) times 0xFFFF, and because the configuration unit
+accepts only kernels with S below 2^20, acc stays below 2^36 and fits the
+36-bit accumulator. The result is q = acc >> 16, rounded up when the low 16
+bits exceed 0x8000, or equal 0x8000 with q odd, and saturated at 0xFFFF.
+
+The dose unit computes d' = d (1 + theta) / (1 + theta E) in integers as
+
+.. math::
+
+   N = d \, (2^{14} + \theta) \, 2^{16}, \qquad D = 2^{30} + \theta E
+
+with d' = N / D rounded half to even and saturated at 0xFFFF. N is below
+2^49 (16 bits times 17 bits, shifted by 16) and D below 2^33. The quotient is
+largest for d = theta = 0xFFFF and E = 0, where it is 327,671, so the divider
+must resolve quotients up to 19 bits before it saturates. The divider is a
+pipelined radix-2 or radix-4 recurrence without a reciprocal table. The
+rounding uses the next quotient bit and a sticky bit that is set when the
+final remainder is not zero.
+
+The exact formulas, in terms of raw codes, are in the FEC block interface,
+sections Convolution and Corrected shot.
+
+Memories
+--------
+
+========================  =====  ==========================================  ======================
+Macro                     Count  Instances                                   Use
+========================  =====  ==========================================  ======================
+``fakeram_256x128``       4      ``u_buffer0_even``, ``u_buffer0_odd``,      Tile buffers 0 and 1
+                                 ``u_buffer1_even``, ``u_buffer1_odd``
+``fakeram_256x128``       1      ``u_row_pass_buffer``                       Row-pass results
+``fakeram_256x64``        2      ``u_map0``, ``u_map1``                      Exposure maps 0 and 1
+``fakeregfile_128x64``    1      ``u_queue_memory``                          Shot queue
+========================  =====  ==========================================  ======================
+
+Every SRAM output is registered by a flop in the unit that owns the macro,
+placed in the channel beside it, and every SRAM input comes straight from a
+flop, with at most a hold buffer added in layout. A read therefore takes two
+cycles from the address flop to data in a flop. SRAM contents are not
+cleared by reset, and no word is read before it has been written since the
+reset.
+
+Tile store
+~~~~~~~~~~
+
+A tile is 4,096 cells, or 512 words of eight cells, which is one 256-word
+pair of SRAMs. Beat b of a tile is word b mod 8 of row b / 8. Even beats go
+to the buffer's even SRAM and odd beats to its odd SRAM, both at address
+b / 2, so address a holds beats 2a and 2a + 1, which is word pair a mod 4 of
+row a / 4. The convolver reads both SRAMs of a buffer in one cycle and gets
+16 cells a cycle. Tile k uses buffer k mod 2.
+
+Row-pass buffer
+~~~~~~~~~~~~~~~
+
+The row pass produces R(y, c) for the 64 rows y and the 32 central columns c,
+which is 2,048 values, or 256 words of eight values. The words are column
+major, so R(y, c) is at address 8c + y / 8, in bits 16 (y mod 8) + 15 to
+16 (y mod 8). The column pass can then read the row-pass buffer in the same
+way that the row pass reads the tile store. One row-pass buffer is enough.
+A batch never mixes two tiles, because they may use different kernels, so the
+next tile's first row-pass write comes several batches after the previous
+tile's last column-pass read.
+
+Map store
+~~~~~~~~~
+
+A map is 1,024 exposure values, or 256 words of four values. E(r, c) is at
+address 8c + r / 4, in bits 16 (r mod 4) + 15 to 16 (r mod 4). The dose unit
+reads the word of a shot's coarse cell and selects its field. Map k uses map
+buffer k mod 2, and the theta of tile k is saved beside the map when the map
+is complete.
+
+Shot queue
+~~~~~~~~~~
+
+The queue holds 128 entries of 64 bits, each a shot or a group end.
+
+=======  ===============  ===================================================
+Bits     Field            Meaning
+=======  ===============  ===================================================
+63:32    id               Shot identifier
+31       group_end        The entry is a group end and carries no shot
+30       map_tag          Group number mod 2, which is the map buffer
+29:26                     Zero
+25:16    cell             Coarse cell, row in 25:21 and column in 20:16
+15:0     dose             Short-range corrected dose
+=======  ===============  ===================================================
+
+An entry can be read at the earliest in the cycle after its write, so the
+register file never sees a read and a write of one address in one cycle.
+
+Register storage
+~~~~~~~~~~~~~~~~
+
+The configuration is held in flops. There is one staged set, one bound copy
+for each tile buffer, the convolver's working copy and the theta saved with
+each map. A set is 17 coefficients and theta, 288 bits, so these copies hold
+4 x 288 + 2 x 16 = 1,184 flops.
+
+Convolver schedule
+------------------
+
+The row pass computes the central 32 columns of all 64 rows, 2,048 outputs.
+The column pass computes the central 32 rows of those 32 columns, 1,024
+outputs. Each output takes 17 multiply-accumulates, one for each coefficient.
+
+A batch gives each lane one output and lasts 17 cycles, one tap a cycle. The
+tap's coefficient is broadcast to every lane. The row pass runs in two column
+groups of 16 outputs each, and within a group row by row. A segment is one
+row of one group, which needs 48 input cells, that is six tile words or three
+word pairs. The column pass runs column by column, in two row groups of 16,
+and a segment needs six row-pass words. Outputs are handed to lanes in one
+continuous order across segment ends, so every lane is busy whatever
+``LANES`` is, and a batch can draw on two segments. At 16 lanes a batch is
+exactly one segment.
+
+The operand window keeps three segment slots. A batch reads at most two of
+them, while the third and any slot that the batch no longer needs are loaded
+for the next batch. Each lane chooses its operands from one of two segments.
+The sequencer starts a batch only when its window is loaded and the
+destination can take the results, so a batch never stalls and the lanes have
+no stall input. Lane controls and the coefficient travel in a register
+pipeline beside the data, with one copy for each group of four lanes.
+
+Each lane is a pre-adder, a 17 x 16 multiplier over two stages and a 36-bit
+accumulator. The accumulate is a single-cycle loop. Clear masks the feedback
+with an AND, hold is the accumulator's clock-gate enable, and operand
+isolation sits on the product register one stage earlier, so the loop holds
+one AND gate and a 36-bit adder. At the end of a batch each lane's sum moves
+into its own 36-bit result register, because the next batch clears the
+accumulator one cycle later. Two rounders read the result registers during
+the next batch and round and saturate two results a cycle, which keeps up
+with up to 34 lanes.
+
+Row-pass results collect in a transpose buffer of 8 rows x 16 columns and
+leave as 16 column-major words into the row-pass buffer. Column-pass results
+are packed four rows to a word and written into the map buffer of the tile.
+After the last write of a map the convolver sends a done pulse with the map
+buffer and the tile's theta, which marks the map complete.
+
+When a tile's row pass starts, the convolver copies the kernel and theta
+bound to that tile's buffer into its working registers and uses them for
+both passes. When the row pass ends, the tile buffer is released. The
+convolver processes tiles in order, 0, 1, 2 and so on.
+
+The resulting cycles per map are derived in `Map time`_.
+
+Dose unit
+---------
+
+The dose unit takes one entry a cycle from the head of the shot queue. An
+entry, shot or group end, leaves the head only when the map buffer named by
+its map tag holds a complete map and the pipeline can take it. The dose unit
+then reads the exposure word of the shot's coarse cell and the theta saved
+with that map in the same cycle, so each shot is corrected with the theta
+bound to its own tile. The two products theta E (16 x 16 bits) and
+d (2^14 + theta) (16 x 17 bits) form D and N, and the divider pipeline takes
+one quotient a cycle. The last stage rounds, saturates and builds the
+corrected shot with the identifier and coarse cell of the entry.
+
+A group end makes no output. When it passes the exposure lookup it releases
+its map buffer, because every shot of its group has read its exposure by
+then. Shots leave in the order they arrived. The dose unit hands shots to
+the egress unit under a valid and ready handshake, where ready is a
+registered egress signal, and sustains one shot a cycle.
+
+Stream rules and buffer handshakes
+----------------------------------
+
+Ingress takes at most one record a cycle, in stream order. In normal
+operation the stream keeps these rules, which the FEC block interface states
+in full (section Stream rules):
+
+* shot group k starts after the last beat of density tile k,
+* tile k + 2 starts after group k - 1 has ended, and
+* configuration packets are not interleaved with each other.
+
+Within the rules density beats, shots and configuration beats interleave
+freely. At full load tile k + 2 is sent among the shots of group k, so the
+next tile is complete before the convolver needs it.
+
+The handshakes between units are full flags on the buffers:
+
+=====================  ======================================  ==========================================
+Buffer                 Set when                                Cleared when
+=====================  ======================================  ==========================================
+Tile buffer k mod 2    Tile k closes without error             The row pass of tile k ends
+Map buffer k mod 2     The last write of map k is done         Group k's end passes the exposure lookup
+Shot queue entry       Ingress pushes a shot or group end      The dose unit pops it
+Status FIFO entry      A record raises a status                The status packet leaves the port
+=====================  ======================================  ==========================================
+
+Ingress writes a tile buffer only while it is not full and the convolver
+reads only a full one, so the two never address one buffer. The convolver
+writes a map buffer only while it is not full and the dose unit reads only a
+full one. The configuration staged before beat 0 of tile k is copied into
+the bound copy of tile buffer k mod 2 when that beat is taken, and a packet
+that arrives inside a tile applies from the next tile on. Several tiles are
+in flight at once, for example one loading, one in the convolver and one
+whose map is in use. Each keeps its own configuration through the bound
+copies, the working copy and the theta saved with its map. Every wait
+depends only on records earlier in the stream, so the block cannot deadlock
+on a stream that keeps the rules.
+
+Two further rules protect the status path and the framing:
+
+* While the four-entry status FIFO is full, ingress holds any record that
+  would raise a status, so no status is dropped.
+* A framing error is fatal. The record that shows it is taken, a framing
+  error status is sent, and ``in_ready`` stays low until the next reset.
+  Shots of earlier groups still drain. Upstream must then reset both blocks
+  and restart the stream at tile 0 and group 0.
+
+Clocks, reset and modes
+-----------------------
+
+``core_clk`` is the only functional clock, at 941 ps. Every register is on
+its rising edge, or on the rising edge of a gated copy of it. The clock root
+buffer stands near the centre of the L, and the tree is built from it. Port
+delays count from the mean clock arrival at the registers, so the port
+registers must be clocked within 47 ps (5% of the period) of that mean. Each
+register stage is planned for about 700 ps of logic and wire at SS.
+
+Reset
+~~~~~
+
+Reset is synchronous and active low. ``core_rst_n`` passes two synchronizer
+flops and a fan-out register in ``u_reset``, all on the free clock. The
+fan-out register drives ``reset``, with which every unit clears its control
+registers, counters, buffer flags, configuration copies and valid bits.
+Datapath registers have no reset. While ``core_rst_n`` is low in any of the
+three stages, ``reset_active`` is high. It forces every unit's clock-gate
+enable on and closes both ports.
+
+``core_rst_n`` must be held low for at least 8 cycles. The low level passes
+four stages before it reaches every register. Counting the edge at which the
+first synchronizer takes it as edge 1, the second synchronizer goes low at
+edge 2, and at the same edge the enable flops, which see ``reset_active``,
+open every unit gate. The fan-out register raises ``reset`` at edge 3, and
+edge 4 is the first gated edge at which every register sees it. A reset as
+long as these four stages holds all of them at once, and we double that for
+margin. A reset of 8 cycles then keeps ``reset`` high at eight consecutive
+edges (edges 4 to 11) with every gate open. Register-level gates are opened
+by the reset too, because it enters their enables.
+
+The block has one clock domain and one reset, so no part of it can be reset
+alone. A reset of this block without the short-range correction block,
+however, leaves upstream in mid-stream, so upstream must be reset with it.
+The FEC block interface, section Reset, gives what a reset clears and when
+``in_ready`` may rise.
+
+Modes and corners
+~~~~~~~~~~~~~~~~~
+
+=========  =======  =========  ===========================  =================================
+Mode       Period   scan_en    Uncertainty (setup, hold)    Port delays
+=========  =======  =========  ===========================  =================================
+func       941 ps   0          30 ps, 8 ps                  376 ps on ``in_*``, 470 ps on
+                                                            ``out_*`` and every other port
+shift      10 ns    1          30 ps, 8 ps                  4 ns on every port
+=========  =======  =========  ===========================  =================================
+
+=======  ===============  =====================================================
+Corner   Voltage, temp.   Used for
+=======  ===============  =====================================================
+SS       0.63 V, 100 C    Setup and hold in both modes
+FF       0.77 V, 0 C      Hold in both modes
+TT       0.7 V, 25 C      Power, from testbench activity
+=======  ===============  =====================================================
+
+Timing uses 5% on-chip variation on cells and nets. The SRAMs have one
+timing view only, at 0.7 V and 25 C, which sign-off derates by 10%. Every
+figure that rests on that view is an estimate. Setup and hold must be met in
+both modes, with extracted parasitics. The budgets that follow from these
+figures are derived in `Port budgets`_ and `SRAM timing`_.
+
+Clock gating and power
+----------------------
+
+The clock tree above the gates keeps toggling when the block is idle, so the
+gates sit high in the tree. Each gated unit has its own instantiated gate,
+placed near the clock root, and synthesis infers register-level gates below
+it. The gated units are the ingress back end, the configuration unit, the
+tile store, the convolver, the map store, the shot queue and the dose unit.
+Inside the convolver the lanes are gated again in groups of four, with one
+gate per group under the convolver's clock and enables from sequencer flops.
+Eighteen lanes therefore take five groups, the last of two lanes.
+
+The ingress skid buffer, the egress unit with its status FIFO, the reset
+pipeline and the unit enable flops stay on the free clock. The share of
+flops behind gates is estimated in `Flops behind gates`_.
+
+A unit gate's enable comes straight from a flop on the free clock, placed
+next to the gate, because the gate sits early in the tree and its enable path
+loses the clock's insertion delay. The flop takes the unit's clock request,
+ORed with ``reset_active``, so a unit must request its clock one cycle before
+every edge it needs. A strobe from one unit to another is a registered
+signal, and the sending unit also exports a registered active flag. The flag
+rises at least one edge before the first strobe and falls no earlier than
+the edge at which the last strobe appears, and the receiving unit includes it
+in its clock request. With no records and ``out_ready`` high, every gate is
+closed except during reset.
+
+Power is measured at TT on three testbench runs and counts standard cells
+only. It is taken after the first map, so reset and start-up are left out.
+
+=============  ==============================================  ======================  ==========
+Workload       Stimulus                                        Target                  Measured
+=============  ==============================================  ======================  ==========
+Full load      Workload run                                    Reference               Pending
+Partial load   Partial run, one shot every four cycles and     At most 40% of full     Pending
+               one tile every four map periods
+Idle           Idle run, no records and ``out_ready`` high     At most 15% of full     Pending
+=============  ==============================================  ======================  ==========
+
+LVT is the base flavour, for the flops and the clock tree. SLVT is kept to
+the paths that need it and must stay at or below 35% of cells. RVT may replace
+LVT off the critical paths to cut leakage.
+
+Floorplan
+---------
+
+The outline is an L. Its bounding box is W x H with W = 1.5 H, and the
+short-range correction block takes the upper-right notch, 0.4 W wide and
+0.45 H tall. The die and core are drawn as that polygon, whose area is
+(1 - 0.4 x 0.45) W H = 0.82 W H. The outline is fixed at RTL freeze and never
+grows. Its size is derived in `Outline and utilization`_.
+
+Data flows from the notch edge, through the inner corner, to the bottom edge.
+With H = 162 um and W = 243 um the regions are as follows.
+
+==================  =====================  ===========  ==============================================
+Region              Extent                 Size         Contents
+==================  =====================  ===========  ==============================================
+Upper arm           x < 0.6 W, y > 0.55 H  146 x 73 um  The four tile-store SRAMs against the top
+                                                        edge, with ingress and configuration to their
+                                                        right against the notch's vertical edge.
+Lower-left block    x < 0.6 W, y < 0.45 H  146 x 73 um  Convolver sequencer, window, lanes and
+                                                        transpose buffer, with the lanes nearest the
+                                                        inner corner.
+Lower arm           x > 0.6 W, y < 0.55 H  97 x 89 um   Shot-queue register file and the two map
+                                                        SRAMs side by side near the inner corner, the
+                                                        row-pass SRAM in the lower-right corner, and
+                                                        the dose unit towards the ``out_*`` pins.
+==================  =====================  ===========  ==============================================
+
+The 256x128 SRAMs are 16.72 um wide and 84 um tall, and the upper arm is only
+0.45 H = 73 um tall. The tile-store SRAMs therefore stand against the top
+edge and reach 11 um below the notch line, and the lower-left block starts
+under their 5 um halo. They form two facing pairs (MY, then R0), one pair per
+tile buffer. Each pair shares a 12 um channel for both macros' output
+registers and hold buffers. The pairs take x from 0 to about 100 um.
+
+The row-pass SRAM stands in the lower-right corner against the right and
+bottom edges, in R0 so that its pins face left. It takes 84 of the lower arm's 0.55 H = 89 um, which leaves its
+5 um halo below the notch line. The outline therefore needs H of at least
+89 / 0.55 = 162 um, whatever the first synthesis gives. The partial-sum words travel the length of the
+lower arm and turn the corner into the lanes, with a register stage at each
+end.
+
+Every macro stands upright (R0 or MY), so that its pins face the logic, and
+none is rotated by 90 degrees. Each keeps a 5 um halo and sits on the
+placement grid. The pin channels keep room for one hold buffer per SRAM
+input.
+
+========================================  ===================================================
+Pins                                      Edge
+========================================  ===================================================
+``in_*``                                  Notch's vertical edge, facing the short-range block
+``out_*``                                 Bottom edge, under the lower arm
+``core_clk``, ``core_rst_n``, scan ports  Left edge
+========================================  ===================================================
+
+Signals route on M1 to M7, and M8 and M9 belong to the chip's power grid.
+The block's own grid therefore ends on M7. It has M1 and M2 rails and straps
+on M5, M6 and M7, with M5 straps over the macros to reach their M4 power
+pins. The macros' obstructions cover M1 to M4, so M5 to M7 route over them.
+For IR analysis the block is fed where the chip's M8 straps cross its M7
+straps, with the chip's pitch taken as 40 um for each rail. The macros count
+2.0 mW per 256x128, 1.2 mW per 256x64 and 1.0 mW for the register file,
+13.4 mW in all. Static IR drop must stay at or below 3% of the supply on each
+rail.
+
+Test and scan
+-------------
+
+The block has full scan in 12 chains of about equal length, shifted at
+100 MHz. The scan ports stand in the RTL with ``scan_out`` tied low. The
+flops are swapped for scan flops after the floorplan, and the chains are
+stitched by location after the first global placement, each starting and
+ending on the left edge. The SRAMs are not in the chains. ``scan_en`` is
+also the test enable of every clock gate, so every gate is open during
+shift. Chain lengths are derived in `Scan chains`_.
+
+Sizes and margins
+-----------------
+
+The first synthesis and placement will replace the estimates below. Figures
+that have not been measured yet are marked as pending.
+
+Map time
+~~~~~~~~
+
+A map is 2,048 + 1,024 = 3,072 outputs, so with ``LANES`` lanes it takes
+17 x ceil(3072 / LANES) cycles of batches, plus window loading, the pass
+switch and pipeline drain.
+
+=====  =======  ============  ===================  =========  ============================
+Lanes  Batches  Batch cycles  Target (3,600 x      Overhead   Scaled to 16 lanes
+                              16 / LANES)          allowed
+=====  =======  ============  ===================  =========  ============================
+12     256      4,352         4,800                448        3,264 plus overhead
+16     192      3,264         3,600                336        3,264 plus overhead
+18     171      2,907         3,200                293        3,270 plus overhead
+=====  =======  ============  ===================  =========  ============================
+
+The count treats both passes as one sequence of batches. At 16 and 18 lanes
+it is the same if the pass switch starts a fresh batch (128 + 64 and
+114 + 57 batches). At 12 lanes a fresh batch at the pass switch adds one
+batch, 4,369 cycles. The measured figure is pending the first workload run.
+
+Shot rate and group size
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stream brings at most one record a cycle. In steady state one map period
+carries one tile (512 beats), at most one configuration packet (3 beats) and
+one group of n shots with its group end, so the convolver sets the pace while
+n + 516 is no more than the map period. At the least period of 3,264 cycles
+that allows groups of up to 2,748 shots, so the workload run uses groups of
+about 2,600 to stay limited by the convolver. Between density beats the dose
+unit takes one shot a cycle, and a burst of shots must leave at 99 shots per
+100 cycles or more.
+
+Port budgets
+~~~~~~~~~~~~
+
+===========  ===============  ===========================  =========================================
+Ports        External delay   Internal budget              Design rule
+===========  ===============  ===========================  =========================================
+``in_*``     376 ps           941 - 376 - 30 = 535 ps      Inputs land in flops beside the notch
+                                                           edge, and ``in_ready`` comes from a flop.
+``out_*``    470 ps           941 - 470 - 30 = 441 ps      Outputs come from flops at the bottom
+                                                           edge, and ``out_ready`` lands in a flop.
+Others       470 ps           941 - 470 - 30 = 441 ps      Each goes to or from one flop near the
+                                                           left edge.
+===========  ===============  ===========================  =========================================
+
+The budgets are before derates, and they must also hold the wire from the
+pin to the flop and the clock skew allowed to port registers. In shift mode
+every port has 4 ns of a 10 ns period. Placed timing at SS, with scan flops,
+clock gates, variation and uncertainty in, must show a worst setup slack no
+worse than -47 ps (5% of the period) before the RTL is frozen.
+
+SRAM timing
+~~~~~~~~~~~
+
+The SRAM clock-to-output is 218 ps, or 240 ps with the 10% derate, which
+leaves about 670 ps of the cycle for the wire to the flop beside the macro
+and its setup (941 - 30 - 240). The SRAM inputs need 50 ps of hold at every
+corner. With the derate and 8 ps of uncertainty an input needs up to 63 ps,
+while an LVT flop gives only about 30 to 45 ps of clock-to-output at FF
+under light loads, so every input needs a hold buffer. The inputs are
+5 x 138 on the 256x128 macros, 2 x 74 on the 256x64 macros and 144 on the
+register file, 982 in all, and we budget about 1,000 hold buffers.
+
+Outline and utilization
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Utilization is the area of standard cells and macros over the L-shaped core
+area, and it starts at 54% at the first placement after scan insertion. To
+avoid a jump at scan insertion, every flop is counted at scan-flop area
+(SDFHx1, 0.36 um2, against 0.29 um2 for the plain flop, which adds about
+910 um2 over an estimated 12,500 flops), with one hold buffer per SRAM input.
+
+The macros take 5 x 16.72 x 84 + 2 x 16.72 x 42 + 8.36 x 33.6 = 8,708 um2.
+With an estimated 8,600 um2 of cells, the core must be (8,600 + 8,708) / 0.54
+= 32,050 um2. The L's area is 0.82 x 1.5 H^2 = 1.23 H^2, so H = 161.4 um,
+which the lower arm raises to 162 um (see `Floorplan`_). That gives
+W = 243 um, a notch of 97 x 73 um and a core of 32,280 um2.
+
+=============================  ===============  ========================
+Figure                         Estimate         Measured
+=============================  ===============  ========================
+Standard-cell area             8,600 um2        Pending first synthesis
+Standard cells                 about 50,000     Pending first synthesis
+Flops                          about 12,500     Pending first synthesis
+Macro area                     8,708 um2        From the macro views
+Core area                      32,280 um2       Pending first synthesis
+H x W                          162 x 243 um     Pending first synthesis
+Notch                          97 x 73 um       Pending first synthesis
+Utilization after scan         54%              Pending first placement
+=============================  ===============  ========================
+
+The standard-cell area counts every flop at scan-flop area and one hold
+buffer per SRAM input, and utilization is taken at the first placement after
+scan insertion.
+
+Scan chains
+~~~~~~~~~~~
+
+Each chain holds about a twelfth of the flops. With the estimate of 12,500
+flops that is about 1,042 flops, so shifting one pattern in takes about
+1,042 cycles, or 10.4 us at 100 MHz. The measured length is pending the first scan insertion.
+
+Flops behind gates
+~~~~~~~~~~~~~~~~~~
+
+At least 90% of the flops must be behind clock gates. The free-clock flops
+are the ingress skid buffer (two entries of 132 bits), the egress skid
+buffer and status FIFO (about 400), the reset pipeline and the seven enable
+flops, about 700 in all. Against an estimated 12,500 flops that puts about
+94% behind gates. The measured share is pending the first synthesis.
+
+Verification plan
+-----------------
+
+The reference model is bit exact and comes before the RTL. It also generates
+the stimulus and the expected shots and status packets of every testbench
+run. The self-checking testbench drives the ``in_*`` port from the stimulus,
+checks every output against the expected lists, and also takes bench commands
+for idle gaps, resets, ``out_ready`` low and the halt after a fatal framing
+error. Outputs of a stretch of stream that a reset ends may be cut short by
+that reset, and the last stretch must be complete and exact. The eleven runs
+must take under 40 s together in the simulator.
+
+===========  ===========================================================================
+Run          Content
+===========  ===========================================================================
+workload     Full load, at least 6 tiles, groups of about 2,600 shots, tile k + 2
+             interleaved with group k, a new kernel and theta every few tiles,
+             ``out_ready`` high. Prints ``map_cycles``, the mean interval between the
+             first corrected shots of consecutive groups over at least four groups in
+             steady state, and ``lanes``.
+partial      One shot every four cycles, one tile every four map periods (about
+             14,400 cycles), at least 3 tiles, ``out_ready`` high.
+idle         Reset, then no records for about 5,000 cycles with ``out_ready`` high.
+             Nothing may come out.
+burst        One tile, then a group of at least 3,000 shots back to back. Prints
+             ``shot_rate_pct``, egress shots per 100 cycles once the first shot has
+             left.
+config       A different kernel and theta on every tile at full-load lookahead, with
+             packets arriving mid-tile and in the record just before beat 0.
+groups       Several empty groups in a row, ``out_ready`` dropped for some hundred
+             cycles just after a group end, group ends at the queue head before their
+             map is complete.
+status       ``out_ready`` held low while at least six packets with rejected kernels
+             and accepted ones arrive, then a configuration framing error, a reset
+             and a short normal stream.
+reset        Resets of the 8-cycle minimum from a random start, resets inside a tile,
+             with shots queued and with the dose pipeline full, and a record offered
+             in the first cycle after each reset.
+framing      A short tile, a reset, a tile with ``in_last`` missing, a reset, then
+             normal tiles checked bit exact.
+extremes     All-ones density, a kernel at S = 2^20 - 1 and one above it, theta
+             0xFFFF, E of 0 and 0xFFFF, doses 0 and 0xFFFF, roundings up to 65,536,
+             and ties to even in both passes and in the divider.
+stalls       Random ``out_ready`` and ``in_valid`` gaps over a medium stream, with
+             interleaving.
+===========  ===========================================================================
+
+The throughput goals are checked from the printed figures.
+
+================================  ==============  ===========
+Goal                              Limit           Measured
+================================  ==============  ===========
+``map_cycles`` x ``lanes`` / 16   3,600 or less   Pending
+``shot_rate_pct``                 99 or more      Pending
+================================  ==============  ===========
+
+Further checks cover what the testbench runs do not.
+
+=============================  ===================================================================
+Check                          Content
+=============================  ===================================================================
+Convolver test                 The convolver alone at 12, 16 and 18 lanes on tiles from the
+                               reference model, checking the row-pass and exposure values bit
+                               exact and printing the cycles per map.
+Floorplan check                The placed design and the layout settings against the floorplan
+                               and scan targets, that is utilization, halos, macro places and
+                               orientation, pin edges, scan chains and routing layers.
+Scan shift simulation          A pattern shifted through every chain of the scan-inserted
+                               netlist in shift mode and compared at ``scan_out``.
+Four-state simulation          A short simulation from an unknown state in which no control
+                               output is unknown after reset.
+Equivalence                    The last netlist of the flow proved equal to the RTL, with
+                               ``scan_en`` held low.
+=============================  ===================================================================
+
+Timing, power, IR drop and the layout checks are covered by sign-off.
