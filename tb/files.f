@@ -1,0 +1,1 @@
+tb/fec_tb.sv
