@@ -291,7 +291,7 @@ module fec_conv_sequencer #(
     assign landing = token_valid_q[TOKEN_STAGES-1] && token_last_q[TOKEN_STAGES-1];
 
     // Next batch
-    // Batch outputs run on across segment ends: a batch starts at output
+    // Batch outputs run on across segment ends. A batch starts at output
     // 16 * segment + offset of its pass and takes LANES outputs, fewer at the
     // end of the pass.
     if (OFFSET_COUNT > 1) begin : g_offset
