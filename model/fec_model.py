@@ -302,15 +302,19 @@ def run_stim(items):
 
 # Cycle estimate
 
+LANES = 12
+MAP_CYCLES = 17 * -(-3072 // LANES)
+
+
 class CycleEstimate:
-    """Rough cycle count of a stim at 16 lanes, for sizing runs and drain gaps.
+    """Rough cycle count of a stim at the design's lane count, for sizing runs and drain gaps.
 
     It follows the buffer handshakes, the shot queue and the egress stalls
     at a coarse level and is not cycle accurate.
     """
 
-    ROW_PASS = 128 * 17 + 60
-    COLUMN_PASS = 64 * 17 + 60
+    ROW_PASS = -(-2048 // LANES) * 17 + 60
+    COLUMN_PASS = -(-1024 // LANES) * 17 + 60
     QUEUE_DEPTH = 128
     DOSE_LATENCY = 30
     STATUS_DEPTH = 4

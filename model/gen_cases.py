@@ -487,11 +487,11 @@ def run_workload(rng):
 
 def run_partial(rng):
     stim = Stim(rng)
-    period = 14400
+    period = 4 * fm.MAP_CYCLES
     tiles = [tile_choice(rng) for _ in range(3)]
     shots_per_group = (period - fm.BEATS_PER_TILE) // 4
     stim.add(stim.config(*typical_config(rng)) + stim.tile(tiles[0]))
-    stim.idle(3600)
+    stim.idle(fm.MAP_CYCLES)
     for k in range(3):
         shots = stim.shots(shots_per_group)
         items = []
@@ -516,9 +516,10 @@ def run_idle(rng):
 def run_burst(rng):
     stim = Stim(rng)
     stim.add(stim.config(*typical_config(rng)) + stim.tile(layout_tile(rng)))
-    stim.idle(4000)
+    stim.idle(fm.MAP_CYCLES + 600)
     stim.add(stim.shots(3000) + [stim.group_end()])
-    return stim, "One tile, 4000 idle cycles so that its map is ready, then a group of 3000 shots back to back."
+    return stim, "One tile, %d idle cycles so that its map is ready, then a group of 3000 shots back to back." % (
+        fm.MAP_CYCLES + 600)
 
 
 def run_config(rng):
@@ -891,8 +892,8 @@ def write_run(root, name, seed, builder):
         "shots.hex: %d corrected shots, status.hex: %d status packets, over %d reset segments." % (
             summary["shots"], summary["statuses"], len(segments)),
         "counts.hex: line counts of stim.hex, shots.hex and status.hex (separator lines included).",
-        "Complete tiles %d, ended groups %d. Estimated length %d cycles at 16 lanes (coarse, not cycle "
-        "accurate)." % (summary["tiles"], summary["groups"], summary["cycles"]),
+        "Complete tiles %d, ended groups %d. Estimated length %d cycles at %d lanes (coarse, not cycle "
+        "accurate)." % (summary["tiles"], summary["groups"], summary["cycles"], fm.LANES),
     ]
     for index, segment in enumerate(segments):
         lines.append("Segment %d: %d shots, %d statuses, %d tiles, %d groups%s." % (

@@ -281,7 +281,7 @@ class Runs(unittest.TestCase):
             with contextlib.redirect_stdout(io.StringIO()):
                 gen_cases.main()
             for run in RUN_NAMES + ["dose"] + ["conv/" + name for name in os.listdir(os.path.join(CASES, "conv"))]:
-                for file_name in sorted(os.listdir(os.path.join(CASES, run))):
+                for file_name in sorted(os.listdir(os.path.join(folder, run))):
                     with open(os.path.join(CASES, run, file_name)) as kept, \
                             open(os.path.join(folder, run, file_name)) as fresh:
                         self.assertEqual(kept.read(), fresh.read(), run + "/" + file_name)

@@ -1,6 +1,6 @@
 // FEC block top
 module fec #(
-  parameter int LANES = 16
+  parameter int LANES = 12
 ) (
   input  logic core_clk,
   input  logic core_rst_n,

@@ -3,8 +3,10 @@
 
 module fec_tb;
 
+  // The bench may neither read nor override the top's parameters, so this copies its LANES default.
+  localparam int LANES = 12;
+
   // bench limits
-  localparam int LANES = 16;
   localparam int MAX_STIM_LINES = 65536;
   localparam int MAX_EXPECTED_LINES = 32768;
   localparam int MAX_SEGMENTS = 64;
@@ -28,7 +30,7 @@ module fec_tb;
   localparam logic [1:0] KIND_GROUP_END = 2'd3;
 
   // ports
-  logic core_clk;
+  logic core_clk = 1'b0;
   logic core_rst_n;
   logic in_valid;
   logic in_ready;
@@ -78,6 +80,8 @@ module fec_tb;
   int shot_end [0:MAX_SEGMENTS-1];
   int status_begin [0:MAX_SEGMENTS-1];
   int status_end [0:MAX_SEGMENTS-1];
+  int shot_reached [0:MAX_SEGMENTS-1];
+  int status_reached [0:MAX_SEGMENTS-1];
 
   // groups of the last segment
   int nonempty_groups;
@@ -123,9 +127,10 @@ module fec_tb;
     real high_ns;
     real low_ns;
 
-    core_clk = 1'b0;
     period_ns = 0.941;
     void'($value$plusargs("period_ns=%f", period_ns));
+
+    // The high phase is rounded to the picosecond, so the period itself stays exact.
     high_ns = $rtoi(period_ns * 500.0 + 0.5) / 1000.0;
     low_ns = period_ns - high_ns;
     forever begin
@@ -139,6 +144,13 @@ module fec_tb;
 
   // The simulator may let the calling process run on after $finish, so it waits here.
   task automatic finish_run();
+    if (segments > 1) begin
+      for (int i = 0; i < segments; i++) begin
+        $display("fec_tb: segment %0d: %0d of %0d shots, %0d of %0d status packets", i,
+                 shot_reached[i] - shot_begin[i], shot_end[i] - shot_begin[i],
+                 status_reached[i] - status_begin[i], status_end[i] - status_begin[i]);
+      end
+    end
     $display("fec_tb: test %s: %0d cycles, %0d shots, %0d status packets, %0d errors",
              test_name, cycle, shots_seen, status_seen, errors);
     if (errors == 0) begin
@@ -266,6 +278,9 @@ module fec_tb;
       end
     end
     shot_end[shot_segments] = shot_lines;
+    for (int i = 0; i <= shot_segments; i++) begin
+      shot_reached[i] = shot_begin[i];
+    end
 
     status_segments = 0;
     status_begin[0] = 0;
@@ -280,6 +295,9 @@ module fec_tb;
       end
     end
     status_end[status_segments] = status_lines;
+    for (int i = 0; i <= status_segments; i++) begin
+      status_reached[i] = status_begin[i];
+    end
 
     last_segment = 0;
     last_reset_line = -1;
@@ -428,6 +446,11 @@ module fec_tb;
       if (intervals < MIN_MAP_INTERVALS) begin
         fail($sformatf("workload has %0d nonempty groups, too few for map_cycles", nonempty_groups));
       end else begin
+        $write("fec_tb: first shots of groups at cycles");
+        for (int group = 0; group < nonempty_groups; group++) begin
+          $write(" %0d", group_first_cycle[group]);
+        end
+        $write("\n");
         mean = real'(group_first_cycle[nonempty_groups - 1] - group_first_cycle[1]) / intervals;
         $display("FIGURE map_cycles %0d", $rtoi(mean + 0.5));
       end
@@ -460,6 +483,7 @@ module fec_tb;
     next_segment = 0;
     reset_commands = 0;
     line = 0;
+    segments = 0;
     cycle = 0;
     errors = 0;
     last_progress = 0;
@@ -545,6 +569,7 @@ module fec_tb;
                      expected_shots[shot_next], out_data));
     end
     shot_next++;
+    shot_reached[segment] = shot_next;
 
     if (segment == last_segment) begin
       if (next_group < nonempty_groups && ordinal == group_first_shot[next_group]) begin
@@ -572,6 +597,7 @@ module fec_tb;
                      status_next - status_begin[segment], expected_status[status_next], out_data));
     end
     status_next++;
+    status_reached[segment] = status_next;
   endtask
 
   task automatic take_output();
@@ -591,6 +617,8 @@ module fec_tb;
     segment = next_segment;
     shot_next = shot_begin[segment];
     status_next = status_begin[segment];
+    shot_reached[segment] = shot_next;
+    status_reached[segment] = status_next;
   endtask
 
   function automatic string output_progress();
@@ -613,8 +641,9 @@ module fec_tb;
     end
   endtask
 
-  // Ports are judged from the second edge that samples core_rst_n low, because the reset
-  // pipeline's first stage is a register and in_ready and out_valid come from registers too.
+  // in_ready and out_valid must be low from the second edge that samples core_rst_n low until
+  // the reset pipeline's third stage has cleared. The first edge is exempt, because both are
+  // registers and cannot see the reset before the pipeline's first stage has taken it.
   always @(posedge core_clk) begin : monitor
     bit reset_window;
     bit reset_near;
