@@ -1,0 +1,62 @@
+# Scan flops: every flop becomes its scan twin, with the shift enable on scan_en
+
+source [file join [file dirname [info script]] settings.tcl]
+
+read_stage pdn
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+# Shift enable and a tie for the scan inputs
+# The scan inputs hang on one tied net until the chains are stitched after
+# global placement.
+set scan_enable [[$block findBTerm scan_en] getNet]
+set tie [odb::dbInst_create $block [$db findMaster $scan_tie_master] scan_input_tie]
+set scan_input_tie [odb::dbNet_create $block scan_input_tie]
+[$tie findITerm L] connect $scan_input_tie
+
+# Swap
+# The scan flop has two more pins than the plain one, so each flop is made
+# anew under its own name, on its own nets.
+set swapped 0
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {![regexp {^(DFF[A-Z]*x[0-9])_(.*)$} $master_name -> flop flavour]} {
+    continue
+  }
+  if {![dict exists $scan_flop_twins $flop]} {
+    error "flop [$inst getName] ($master_name) has no scan twin"
+  }
+  set twin [$db findMaster [dict get $scan_flop_twins $flop]_$flavour]
+  set name [$inst getName]
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL"} {
+      dict set nets [[$iterm getMTerm] getName] $net
+    }
+  }
+  odb::dbInst_destroy $inst
+  set scan_flop [odb::dbInst_create $block $twin $name]
+  dict for {pin net} $nets {
+    [$scan_flop findITerm $pin] connect $net
+  }
+  [$scan_flop findITerm SE] connect $scan_enable
+  [$scan_flop findITerm SI] connect $scan_input_tie
+  incr swapped
+}
+puts "swapped $swapped flops for scan flops"
+
+set plain 0
+foreach inst [$block getInsts] {
+  if {[regexp {^DFF} [[$inst getMaster] getName]]} {
+    incr plain
+  }
+}
+if {$plain > 0} {
+  error "$plain flops are left without scan"
+}
+
+global_connect
+
+write_stage scan_swap

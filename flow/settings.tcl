@@ -1,0 +1,199 @@
+# Layout settings shared by the stages
+
+set flow_dir [file dirname [file normalize [info script]]]
+set project_dir [file dirname $flow_dir]
+set build_dir $project_dir/build/layout
+set report_dir $build_dir/reports
+file mkdir $build_dir $report_dir
+
+set netlist $project_dir/build/synth/fec.v
+if {[info exists ::env(NETLIST)]} {
+  set netlist $::env(NETLIST)
+}
+set sdc_file $project_dir/constraints/fec_func.sdc
+if {[info exists ::env(SDC)]} {
+  set sdc_file $::env(SDC)
+}
+
+set_thread_count 8
+
+# Kit
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lef_dir $platform_dir/lef
+set lib_dir $platform_dir/lib/NLDM
+set tech_lef $lef_dir/asap7_tech_1x_201209.lef
+set site_name asap7sc7p5t
+set macro_masters {fakeram_256x128 fakeram_256x64 fakeregfile_128x64}
+set threshold_flavours {L R SL}
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 25
+set hold_buffer_master BUFx2_ASAP7_75t_L
+
+proc read_libraries {} {
+  global lef_dir lib_dir tech_lef macro_masters threshold_flavours
+  read_lef $tech_lef
+  foreach flavour $threshold_flavours {
+    read_lef $lef_dir/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+  }
+  foreach master $macro_masters {
+    read_lef $lef_dir/$master.lef
+  }
+
+  # Slow corner only: placement closes setup at SS
+  foreach flavour {LVT RVT SLVT} {
+    foreach file [list AO_${flavour}_SS_nldm_211120.lib.gz INVBUF_${flavour}_SS_nldm_220122.lib.gz \
+                       OA_${flavour}_SS_nldm_211120.lib.gz SIMPLE_${flavour}_SS_nldm_211120.lib.gz \
+                       SEQ_${flavour}_SS_nldm_220123.lib] {
+      read_liberty $lib_dir/asap7sc7p5t_$file
+    }
+  }
+  foreach master $macro_masters {
+    read_liberty $lib_dir/$master.lib
+  }
+}
+
+proc read_stage {name} {
+  global build_dir
+  read_libraries
+  read_db $build_dir/$name.odb
+}
+
+proc write_stage {name} {
+  global build_dir
+  write_db $build_dir/$name.odb
+  write_def $build_dir/$name.def
+}
+
+# Outline
+# The outline is an L: a bounding box of 3:2 with the neighbour's notch at
+# its upper right. Leave outline_height empty to size it from the netlist;
+# it is set here once the RTL is frozen and never grows after that.
+set outline_height ""
+set target_utilization 0.54
+set outline_aspect 1.5
+set notch_width_share 0.40
+set notch_height_share 0.45
+set core_margin 1.08
+set row_height 0.27
+set site_width 0.054
+
+# Macros
+# A channel is the width of rows between the halos of two facing pin edges.
+# Macro backs stand one halo apart.
+set macro_halo 5.0
+set tile_channel 12.0
+set row_pass_channel 12.0
+set least_map_channel 5.0
+
+# The core grid's straps stop this close to a macro; the rows stop one halo
+# away, so the last rail still meets a strap.
+set macro_grid_halo 2.0
+
+# Routing and grid
+set bottom_routing_layer M2
+set top_routing_layer M7
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# Scan
+set scan_chain_count 12
+set scan_flop_twins {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_tie_master TIELOx1_ASAP7_75t_L
+set scan_enable_leaf {BUFx6f_ASAP7_75t_L 24}
+set scan_enable_trunk {BUFx12f_ASAP7_75t_L 12}
+set chain_end_exclude {u_reset*}
+
+# Placement
+# Clock gates and flops stay out of repairs, and so do the kit's narrowest
+# cells, which crowd the routing.
+set place_density 0.62
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFF* SDF* DHL* DLL*}
+
+# Corners and modes
+# From the clock tree on, both modes are timed together: setup at SS and
+# hold at SS and FF. The macros have one view, which serves both corners.
+set mode_sdc_files [dict create \
+  func $project_dir/constraints/fec_func.sdc \
+  shift $project_dir/constraints/fec_shift.sdc]
+set corner_tags {slow SS fast FF}
+
+proc corner_libraries {tag} {
+  global lib_dir
+  set files {}
+  foreach flavour {LVT RVT SLVT} {
+    foreach file [list AO_${flavour}_${tag}_nldm_211120.lib.gz INVBUF_${flavour}_${tag}_nldm_220122.lib.gz \
+                       OA_${flavour}_${tag}_nldm_211120.lib.gz SIMPLE_${flavour}_${tag}_nldm_211120.lib.gz \
+                       SEQ_${flavour}_${tag}_nldm_220123.lib] {
+      lappend files $lib_dir/asap7sc7p5t_$file
+    }
+  }
+  return $files
+}
+
+# The slow cells come first, since the first library sets the units.
+proc read_scene_libraries {} {
+  global lef_dir lib_dir tech_lef macro_masters threshold_flavours corner_tags
+  read_lef $tech_lef
+  foreach flavour $threshold_flavours {
+    read_lef $lef_dir/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+  }
+  foreach master $macro_masters {
+    read_lef $lef_dir/$master.lef
+  }
+  foreach {corner tag} $corner_tags {
+    foreach file [corner_libraries $tag] {
+      read_liberty $file
+    }
+  }
+  foreach master $macro_masters {
+    read_liberty $lib_dir/$master.lib
+  }
+}
+
+proc define_scenes {} {
+  global lib_dir macro_masters mode_sdc_files corner_tags
+  set macro_libraries [lmap master $macro_masters {string cat $lib_dir/$master.lib}]
+  dict for {mode file} $mode_sdc_files {
+    read_sdc -mode $mode $file
+  }
+  dict for {mode file} $mode_sdc_files {
+    foreach {corner tag} $corner_tags {
+      define_scene ${mode}_$corner -mode $mode -liberty [concat [corner_libraries $tag] $macro_libraries]
+    }
+  }
+}
+
+proc read_scene_stage {name} {
+  global build_dir
+  read_scene_libraries
+  read_db $build_dir/$name.odb
+}
+
+proc report_scenes {} {
+  set lines {}
+  foreach scene {func_slow func_fast shift_slow shift_fast} {
+    lappend lines [format "%-11s setup %8.1f  hold %8.1f" $scene \
+      [worst_slack -max -scene $scene] [worst_slack -min -scene $scene]]
+  }
+  return [join $lines \n]
+}
+
+# Clock tree
+# The root buffer stands at the centre of the L. The unit gates and their
+# enable flops stand around it, so that the gates sit high in the tree.
+# The tree builder starts each gate's subtree with clock_gate_buffer.
+set clock_root_master BUFx24_ASAP7_75t_L
+set clock_gate_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+set clock_wire_layer M5
+set clock_routing_layers M4-M7
+set clock_max_skew 40
+set clock_max_slew 60
+set unit_gate_master ICGx1_ASAP7_75t_L
+set unit_gate_pitch {3.0 2.16}
+
+# Repair after the tree
+# Hold repair may use the kit's delay cells, which the placement stages bar
+# with the other fractional cells.
+set hold_margin 8
+set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
