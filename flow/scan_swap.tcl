@@ -47,6 +47,56 @@ foreach inst [$block getInsts] {
 }
 puts "swapped $swapped flops for scan flops"
 
+# Clock gates open in shift
+# Synthesis ties the test enable of the gates it infers low, which would hold
+# their flops still during shift. Every gate's test enable goes to scan_en.
+set opened 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set test_enable [$inst findITerm SE]
+  set old_net [$test_enable getNet]
+  if {$old_net eq $scan_enable} {
+    continue
+  }
+  if {$old_net ne "NULL"} {
+    $test_enable disconnect
+  }
+  $test_enable connect $scan_enable
+  incr opened
+}
+puts "connected the test enable of $opened clock gates to scan_en"
+
+# Ties left without a load
+set unused_ties 0
+foreach inst [$block getInsts] {
+  if {![string match TIE* [[$inst getMaster] getName]] || $inst eq $tie} {
+    continue
+  }
+  set loaded 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$iterm isOutputSignal] && [llength [$net getITerms]] > 1} {
+      set loaded 1
+    }
+  }
+  if {!$loaded} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$iterm isOutputSignal]} {
+        $iterm disconnect
+        if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+          odb::dbNet_destroy $net
+        }
+      }
+    }
+    odb::dbInst_destroy $inst
+    incr unused_ties
+  }
+}
+puts "removed $unused_ties tie cells left without a load"
+
 set plain 0
 foreach inst [$block getInsts] {
   if {[regexp {^DFF} [[$inst getMaster] getName]]} {

@@ -80,6 +80,7 @@ module fec_egress
       read_pointer_q <= '0;
       status_count_q <= '0;
       status_sent_count_q <= '0;
+      output_kind_q <= 1'b0;
     end else begin
       if (load_output) begin
         output_valid_q <= skid_valid_q | packet_valid;
@@ -99,6 +100,13 @@ module fec_egress
         status_sent_count_q <= status_sent_count_q + 3'd1;
       end
       status_count_q <= status_count_next;
+
+      // out_kind is a control output, so it is reset and known while out_valid is low too.
+      if (load_output & skid_valid_q) begin
+        output_kind_q <= skid_kind_q;
+      end else if (load_output & packet_valid) begin
+        output_kind_q <= packet_kind;
+      end
     end
   end
 
@@ -112,10 +120,8 @@ module fec_egress
   // output and skid registers
   always_ff @(posedge clk) begin
     if (load_output & skid_valid_q) begin
-      output_kind_q <= skid_kind_q;
       output_data_q <= skid_data_q;
     end else if (load_output & packet_valid) begin
-      output_kind_q <= packet_kind;
       output_data_q <= packet_data;
     end
 
