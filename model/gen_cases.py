@@ -17,6 +17,10 @@ DEFAULT_OUTPUT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", 
 CONV_SEED = 20250101
 DOSE_SEED = 20250102
 MAX_COEFFICIENT = (fm.KERNEL_SUM_LIMIT - 1) // 33
+NEAR_TIE_SUM = 0x8004
+BOUNDARY_HOLD = 300
+BOUNDARY_PERIOD = 8
+BOUNDARY_PULSES = 140
 
 
 # File helpers
@@ -162,6 +166,9 @@ def conv_cases(rng):
     cases.append(("saturate_column", constant_tile(0x0400), saturating_round_kernel(rng),
                   "row pass rounds up to 0x2000, column-pass accumulator exactly 0xFFFF8000, which "
                   "rounds to 65536 and saturates"))
+    cases.append(("near_tie", constant_tile(1), kernel_with_sum(rng, NEAR_TIE_SUM),
+                  "tile of ones, kernel code sum 0x8004, so every accumulator of both passes is 0x8004, "
+                  "just above a tie with an even quotient, and every value rounds up to 1"))
     return cases
 
 
@@ -383,6 +390,12 @@ class Stim:
         """Idle until the estimate says every queued output has left."""
         drain = fm.estimate_cycles(self.items).drain_time()
         self.idle(drain + margin)
+
+    def wait_for_tile_maps(self, margin=600):
+        """Idle until the estimate says the map of every complete tile is done."""
+        estimate = fm.estimate_cycles(self.items)
+        ready = [estimate.map_ready(k) - estimate.time for k in range(len(estimate.loaded))]
+        self.idle(max([0] + ready) + margin)
 
 
 def interleave(primary, secondary, span=None):
@@ -786,12 +799,42 @@ def run_extremes(rng):
     kernel = saturating_round_kernel(rng)
     stim.add(stim.config(kernel, 0x4000) + stim.tile(constant_tile(0x2000)) + mixed(40) + [stim.group_end()])
     stim.add(stim.tile(constant_tile(0x0400)) + mixed(40) + [stim.group_end()])
+
+    # Near ties in both passes of tile 7
+    # A tile of ones under a kernel with code sum 0x8004 puts every accumulator of
+    # both passes at 0x8004 with an even quotient, which rounds up to 1 only if
+    # remainder bit 2 is seen. Every map cell but those of odd row and odd column
+    # takes such an output at an even index of one pass, and with theta 0xFFFF
+    # these doses tell E = 1 from E = 0.
+    stim.add(stim.config(kernel_with_sum(rng, NEAR_TIE_SUM), fm.MASK16) + stim.tile(constant_tile(1)))
+    stim.add(stim.config(typical_config(rng)[0], 0x0C00) + stim.tile(layout_tile(rng)))
+    stim.wait_for_tile_maps()
+    cells = [cell for cell in range(1024) if not (cell & 0x21 == 0x21)]
+    rng.shuffle(cells)
+    doses = [d for d in range(6000, 13100)
+             if fm.corrected_dose(d, fm.MASK16, 1) != fm.corrected_dose(d, fm.MASK16, 0)]
+    near_tie_shots = shots_for([(cell, rng.choice(doses)) for cell in cells[:64]])
+
+    # Group 7 and group 8, whose theta differs, move through a full exposure buffer
+    # Both maps are complete, the shots enter while out_ready is low, and then
+    # out_ready opens for one cycle in every eight. Each shot then lands in the
+    # last slot of the full exposure buffer and moves down through every slot,
+    # also across the group boundary.
+    records = near_tie_shots + [stim.group_end()] + stim.shots(60) + [stim.group_end()]
+    stim.out_stall(BOUNDARY_HOLD)
+    stim.add(records)
+    stim.idle(BOUNDARY_HOLD - len(records))
+    for _ in range(BOUNDARY_PULSES):
+        stim.out_stall(BOUNDARY_PERIOD - 1)
+        stim.idle(BOUNDARY_PERIOD)
     return stim, "Extremes: reset configuration (zero kernel, theta 0), all-ones tile with kernel sum " \
                  "2^20 - 1 and theta 0xFFFF, rejected sums 2^20 and 33 * 0xFFFF, zero tile with theta " \
                  "0x2000 (divider ties at E = 0), a delta kernel tile with E = 0x8000 cells and theta " \
                  "0x8000 (divider ties) and %d cells whose doses round up to 65536, a tile with ties in " \
-                 "both passes, row-pass and column-pass ties that round to 65536, doses 0, 1, 0x7FFF, " \
-                 "0x8000, 0xFFFE and 0xFFFF, random bits in every ignored field." % edge_found
+                 "both passes, row-pass and column-pass ties that round to 65536, a tile of ones whose " \
+                 "kernel sum 0x8004 gives near ties (remainder 0x8004, even quotient) in both passes, two groups " \
+                 "with different theta passing through a full exposure buffer while out_ready opens one cycle " \
+                 "in eight, doses 0, 1, 0x7FFF, 0x8000, 0xFFFE and 0xFFFF, random bits in every ignored field." % edge_found
 
 
 def run_stalls(rng):

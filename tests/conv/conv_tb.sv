@@ -4,13 +4,13 @@ module conv_tb;
 
     parameter int LANES = 16;
 
-    localparam int CASES = 9;
-    localparam int FIRST_STREAM = 9;
+    localparam int CASES = 10;
+    localparam int FIRST_STREAM = 10;
     localparam int MAX_TILES = 16;
     localparam int TIMEOUT = 20000;
 
     string case_names [CASES] = '{"random", "random_large", "gaussian", "ones_limit", "zero",
-                                  "ties", "impulse", "saturate_row", "saturate_column"};
+                                  "ties", "impulse", "saturate_row", "saturate_column", "near_tie"};
 
     logic clk = 1'b0;
     logic reset;
