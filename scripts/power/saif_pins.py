@@ -16,8 +16,10 @@ def unescape(name):
     return re.sub(r"\\(.)", r"\1", name)
 
 
+# The timing tool's SAIF reader misses instance names with escaped dots or
+# dollars, so only brackets, parentheses and spaces are escaped.
 def escape(name):
-    return re.sub(r"([^A-Za-z0-9_])", r"\\\1", name)
+    return re.sub(r"([\[\]()\\\s])", r"\\\1", name)
 
 
 def tokens(text):
@@ -79,7 +81,7 @@ def pin_nets(pin, text):
     text = text.strip()
     if not text.startswith("{"):
         return {pin: net_name(text)}
-    bits = [bit for bit in text[1:-1].split(",")]
+    bits = text[1:-1].split(",")
     return {f"{pin}[{len(bits) - 1 - index}]": net_name(bit) for index, bit in enumerate(bits)}
 
 
@@ -112,8 +114,11 @@ def main():
     parser.add_argument("--top", default="fec")
     arguments = parser.parse_args()
 
-    header, nets = read_activity(arguments.activity, arguments.scope)
-    instances, aliases = read_netlist(arguments.netlist)
+    try:
+        header, nets = read_activity(arguments.activity, arguments.scope)
+        instances, aliases = read_netlist(arguments.netlist)
+    except (OSError, ValueError) as error:
+        sys.exit(f"saif_pins: FAIL, {error}")
     for left, right in aliases.items():
         if left not in nets and right in nets:
             nets[left] = nets[right]
@@ -137,7 +142,7 @@ def main():
                 if net not in nets:
                     missing += 1
                     continue
-                lines.append(f"({pin} {durations_text(nets[net])})")
+                lines.append(f"({escape(pin)} {durations_text(nets[net])})")
             if lines:
                 out.write(f"(INSTANCE {escape(name)}\n(NET\n" + "\n".join(lines) + "\n)\n)\n")
         out.write(")\n)\n")
