@@ -57,6 +57,12 @@ again.
        batch waits. A single rounder cannot take 18 results in 17 cycles.
      - Moderate
      - The window keeps three segment slots, and there are two rounders.
+       Three slots were taken to remove every wait, which holds at 12 and
+       16 lanes only. Above 16 lanes the window still waits when
+       a batch ends exactly at a segment end and the next batch needs two
+       new segments, 2 cycles in the row pass and 5 in the column pass.
+       At 18 lanes that is 58 cycles a map (2,965 against 2,907 cycles of
+       batches).
      - Convolver test at 12, 16 and 18 lanes, which prints the cycles per map
    * - R5
      - While ``out_ready`` is low, five packets with rejected kernels

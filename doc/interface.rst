@@ -195,14 +195,14 @@ Bits         Field     Meaning
 63:46                  Zero
 ===========  ========  ===================================================
 
-====  ==========================  =================================================
-Code  Status                      Tile field
-====  ==========================  =================================================
-1     Configuration accepted      First tile that the configuration applies to
-2     Kernel rejected             First tile that it would have applied to
-3     Density framing error       Tile that closed with the error
-4     Configuration framing error Tile that the packet would have applied to
-====  ==========================  =================================================
+====  ============================  =================================================
+Code  Status                        Tile field
+====  ============================  =================================================
+1     Configuration accepted        First tile that the configuration applies to
+2     Kernel rejected               First tile that it would have applied to
+3     Density framing error         Tile that closed with the error
+4     Configuration framing error   Tile that the packet would have applied to
+====  ============================  =================================================
 
 Status packets leave in the order of the records that raised them. Their
 place among the shots depends on timing, because the status FIFO and the

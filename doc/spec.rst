@@ -15,10 +15,10 @@ of the writing stripe.
 The block is hardened as one flat ASAP7 block, with the design level, the
 sign-off configuration and the top module all called ``fec``. It runs on one
 clock, ``core_clk``, at 1.0625 GHz (941 ps), and holds about 50,000 standard
-cells (an estimate until the first synthesis) and eight macros. The top
-module has one parameter, ``LANES``, the number of multiply-accumulate lanes
-in the convolver. It is 16 by default and may be set from 12 to 18 after
-trial synthesis.
+cells and eight macros. The top module has one parameter, ``LANES``, the
+number of multiply-accumulate lanes in the convolver, which may be set from
+12 to 18. It is 12 by default, because 12 lanes came nearest the planned
+50,000 cells in trial synthesis (see `Lane count`_).
 
 The block must sustain two rates:
 
@@ -118,11 +118,14 @@ The dose unit computes d' = d (1 + theta) / (1 + theta E) in integers as
 
 with d' = N / D rounded half to even and saturated at 0xFFFF. N is below
 2^49 (16 bits times 17 bits, shifted by 16) and D below 2^33. The quotient is
-largest for d = theta = 0xFFFF and E = 0, where it is 327,671, so the divider
-must resolve quotients up to 19 bits before it saturates. The divider is a
-pipelined radix-2 or radix-4 recurrence without a reciprocal table. The
-rounding uses the next quotient bit and a sticky bit that is set when the
-final remainder is not zero.
+largest for d = theta = 0xFFFF and E = 0, where it is 327,671. Every quotient
+of 2^16 or more saturates, and that happens exactly when d (2^14 + theta) is
+at or above D. The divider's first stage checks this and flags the shot for
+saturation, so the divider only has to resolve 16 quotient bits. It is a
+pipelined radix-2 restoring divider of 17 stages without a reciprocal table,
+one quotient bit a stage, and the seventeenth stage gives the guard bit for
+rounding. The rounding uses that guard bit and a sticky bit that is set when
+the final remainder is not zero.
 
 The exact formulas, in terms of raw codes, are in the FEC block interface,
 sections Convolution and Corrected shot.
@@ -141,11 +144,17 @@ Macro                     Count  Instances                                   Use
 ========================  =====  ==========================================  ======================
 
 Every SRAM output is registered by a flop in the unit that owns the macro,
-placed in the channel beside it, and every SRAM input comes straight from a
-flop, with at most a hold buffer added in layout. A read therefore takes two
-cycles from the address flop to data in a flop. SRAM contents are not
-cleared by reset, and no word is read before it has been written since the
-reset.
+placed in the channel beside it. Every SRAM input comes from a flop, with at
+most a hold buffer added in layout, so a read takes two cycles from the
+address flop to data in a flop. The map SRAMs are the one exception. The
+dose unit's lookup registers drive their chip enable and address through a
+2:1 select, and writes come from map-store flops. This keeps a lookup at two
+cycles from the dose unit. Tile store reads take three cycles from the
+convolver's request, because every tile SRAM input comes from a flop of the
+tile store.
+
+SRAM contents are not cleared by reset, and no word is read before it has
+been written since the reset.
 
 Tile store
 ~~~~~~~~~~
@@ -196,6 +205,9 @@ Bits     Field            Meaning
 
 An entry can be read at the earliest in the cycle after its write, so the
 register file never sees a read and a write of one address in one cycle.
+Reads run ahead of the dose unit into a three-entry head buffer, which
+covers the two cycles from read address to registered data, so the dose
+unit can take the head every cycle.
 
 Register storage
 ~~~~~~~~~~~~~~~~
@@ -230,6 +242,12 @@ destination can take the results, so a batch never stalls and the lanes have
 no stall input. Lane controls and the coefficient travel in a register
 pipeline beside the data, with one copy for each group of four lanes.
 
+Three slots do not remove every wait. Above 16 lanes the window waits when
+a batch ends exactly at a segment end and the next batch needs two new
+segments. The wait is 2 cycles in the row pass and 5 in the column pass,
+which adds 58 cycles a map at 18 lanes (convolver test). At 12 and 16 lanes
+the window never waits.
+
 Each lane is a pre-adder, a 17 x 16 multiplier over two stages and a 36-bit
 accumulator. The accumulate is a single-cycle loop. Clear masks the feedback
 with an AND, hold is the accumulator's clock-gate enable, and operand
@@ -261,16 +279,23 @@ entry, shot or group end, leaves the head only when the map buffer named by
 its map tag holds a complete map and the pipeline can take it. The dose unit
 then reads the exposure word of the shot's coarse cell and the theta saved
 with that map in the same cycle, so each shot is corrected with the theta
-bound to its own tile. The two products theta E (16 x 16 bits) and
-d (2^14 + theta) (16 x 17 bits) form D and N, and the divider pipeline takes
-one quotient a cycle. The last stage rounds, saturates and builds the
-corrected shot with the identifier and coarse cell of the entry.
+bound to its own tile. The map store answers two cycles after the lookup,
+and a shot leaves the queue only against a free entry of a five-entry
+exposure buffer, so the lookup itself never stalls. The two products
+theta E (16 x 16 bits) and d (2^14 + theta) (16 x 17 bits) form D and N over
+two stages, and the divider (see `Number formats and arithmetic`_) takes one
+quotient a cycle. The last stage rounds, saturates and builds the corrected
+shot with the identifier and coarse cell of the entry. From the queue head to
+``shot_valid`` the unit has 24 register stages.
 
 A group end makes no output. When it passes the exposure lookup it releases
 its map buffer, because every shot of its group has read its exposure by
 then. Shots leave in the order they arrived. The dose unit hands shots to
 the egress unit under a valid and ready handshake, where ready is a
-registered egress signal, and sustains one shot a cycle.
+registered egress signal, and sustains one shot a cycle. Shots wait for
+egress in an output buffer of two entries. Its full flag is registered, and
+the product, divider and rounding stages stall together on that flag through
+their register enables, so ``shot_ready`` never reaches them.
 
 Stream rules and buffer handshakes
 ----------------------------------
@@ -336,7 +361,9 @@ Reset is synchronous and active low. ``core_rst_n`` passes two synchronizer
 flops and a fan-out register in ``u_reset``, all on the free clock. The
 fan-out register drives ``reset``, with which every unit clears its control
 registers, counters, buffer flags, configuration copies and valid bits.
-Datapath registers have no reset. While ``core_rst_n`` is low in any of the
+Datapath registers have no reset, except the egress register of
+``out_kind``, which is a control output and must be known while
+``out_valid`` is low. While ``core_rst_n`` is low in any of the
 three stages, ``reset_active`` is high. It forces every unit's clock-gate
 enable on and closes both ports.
 
@@ -392,11 +419,14 @@ it. The gated units are the ingress back end, the configuration unit, the
 tile store, the convolver, the map store, the shot queue and the dose unit.
 Inside the convolver the lanes are gated again in groups of four, with one
 gate per group under the convolver's clock and enables from sequencer flops.
-Eighteen lanes therefore take five groups, the last of two lanes.
+Twelve lanes take three groups, and eighteen would take five, the last of
+two lanes.
 
-The ingress skid buffer, the egress unit with its status FIFO, the reset
-pipeline and the unit enable flops stay on the free clock. The share of
-flops behind gates is estimated in `Flops behind gates`_.
+The ingress front (its skid buffer, beat counters and framing check), the
+egress unit with its status FIFO, the reset pipeline and the unit enable
+flops stay on the free clock. The beat counters sit in the front so that
+``in_ready`` falls in the cycle after the record that shows a framing error.
+The share of flops behind gates is given in `Flops behind gates`_.
 
 A unit gate's enable comes straight from a flop on the free clock, placed
 next to the gate, because the gate sits early in the tree and its enable path
@@ -411,19 +441,27 @@ closed except during reset.
 
 Power is measured at TT on three testbench runs and counts standard cells
 only. It is taken after the first map, so reset and start-up are left out.
+The figures below come from the first routed 12-lane netlist, with wires
+estimated from the placement, because no extracted parasitics exist yet.
 
-=============  ==============================================  ======================  ==========
+=============  ==============================================  ======================  =======================
 Workload       Stimulus                                        Target                  Measured
-=============  ==============================================  ======================  ==========
-Full load      Workload run                                    Reference               Pending
-Partial load   Partial run, one shot every four cycles and     At most 40% of full     Pending
+=============  ==============================================  ======================  =======================
+Full load      Workload run                                    Reference               31.95 mW
+Partial load   Partial run, one shot every four cycles and     At most 40% of full     11.42 mW, 35.7% of full
                one tile every four map periods
-Idle           Idle run, no records and ``out_ready`` high     At most 15% of full     Pending
-=============  ==============================================  ======================  ==========
+Idle           Idle run, no records and ``out_ready`` high     At most 15% of full     0.687 mW, 2.1% of full
+=============  ==============================================  ======================  =======================
+
+Idle power is mostly the clock tree above the unit gates, which runs freely.
+The dose unit's gate stays open through the whole partial run, because at
+one shot in four cycles its 24-stage pipeline is never empty.
 
 LVT is the base flavour, for the flops and the clock tree. SLVT is kept to
 the paths that need it and must stay at or below 35% of cells. RVT may replace
-LVT off the critical paths to cut leakage.
+LVT off the critical paths to cut leakage. SLVT is 4.9% of the cells after
+synthesis (commit 472fe64) and 3.2% of the 59,210 cells of the first routed
+netlist.
 
 Floorplan
 ---------
@@ -431,40 +469,54 @@ Floorplan
 The outline is an L. Its bounding box is W x H with W = 1.5 H, and the
 short-range correction block takes the upper-right notch, 0.4 W wide and
 0.45 H tall. The die and core are drawn as that polygon, whose area is
-(1 - 0.4 x 0.45) W H = 0.82 W H. The outline is fixed at RTL freeze and never
-grows. Its size is derived in `Outline and utilization`_.
+(1 - 0.4 x 0.45) W H = 0.82 W H, and the rows stop at the notch. The core
+stands 1.08 um inside the die on every edge. Its size is derived in
+`Outline and utilization`_.
+
+The outline is not frozen yet. It is sized again from each synthesized
+netlist until the RTL is frozen, and from then on it is fixed and never
+grows. The figures in this section are those of the first placement at 12
+lanes (commit 02baec6 flow), with W = 254.34 um, H = 169.56 um and the
+notch's inner corner at (152.60, 93.15).
 
 Data flows from the notch edge, through the inner corner, to the bottom edge.
-With H = 162 um and W = 243 um the regions are as follows.
+The regions are as follows.
 
-==================  =====================  ===========  ==============================================
-Region              Extent                 Size         Contents
-==================  =====================  ===========  ==============================================
-Upper arm           x < 0.6 W, y > 0.55 H  146 x 73 um  The four tile-store SRAMs against the top
-                                                        edge, with ingress and configuration to their
-                                                        right against the notch's vertical edge.
-Lower-left block    x < 0.6 W, y < 0.45 H  146 x 73 um  Convolver sequencer, window, lanes and
-                                                        transpose buffer, with the lanes nearest the
-                                                        inner corner.
-Lower arm           x > 0.6 W, y < 0.55 H  97 x 89 um   Shot-queue register file and the two map
-                                                        SRAMs side by side near the inner corner, the
-                                                        row-pass SRAM in the lower-right corner, and
-                                                        the dose unit towards the ``out_*`` pins.
-==================  =====================  ===========  ==============================================
+==================  ============================  ==================  ==============================================
+Region              Extent                        Size                Contents
+==================  ============================  ==================  ==============================================
+Upper arm           x < 152.60 um, y > 93.15 um   152.60 x 76.41 um   The four tile-store SRAMs against the top
+                                                                      edge, with ingress and configuration to their
+                                                                      right against the notch's vertical edge.
+Lower-left block    x < 152.60 um, y < 93.15 um   152.60 x 93.15 um   Convolver sequencer, window, lanes and
+                                                                      transpose buffer, with the lanes nearest the
+                                                                      inner corner, and the shot-queue register
+                                                                      file just left of the inner corner.
+Lower arm           x > 152.60 um, y < 93.15 um   101.74 x 93.15 um   The two map SRAMs under the notch's lower edge,
+                                                                      the row-pass SRAM in the lower-right corner,
+                                                                      and the dose unit towards the ``out_*`` pins.
+==================  ============================  ==================  ==============================================
 
 The 256x128 SRAMs are 16.72 um wide and 84 um tall, and the upper arm is only
-0.45 H = 73 um tall. The tile-store SRAMs therefore stand against the top
-edge and reach 11 um below the notch line, and the lower-left block starts
-under their 5 um halo. They form two facing pairs (MY, then R0), one pair per
-tile buffer. Each pair shares a 12 um channel for both macros' output
-registers and hold buffers. The pairs take x from 0 to about 100 um.
+76.41 um tall. The tile-store SRAMs therefore stand against the top edge and
+reach 8.9 um below the notch line, and the lower-left block starts under
+their 5 um halo. They form two facing pairs (MY, then R0), one pair per tile
+buffer. Each pair shares a 12 um channel for both macros' output registers
+and hold buffers. The pairs take x from 1.08 to 116.94 um.
 
 The row-pass SRAM stands in the lower-right corner against the right and
-bottom edges, in R0 so that its pins face left. It takes 84 of the lower arm's 0.55 H = 89 um, which leaves its
-5 um halo below the notch line. The outline therefore needs H of at least
-89 / 0.55 = 162 um, whatever the first synthesis gives. The partial-sum words travel the length of the
-lower arm and turn the corner into the lanes, with a register stage at each
-end.
+bottom edges, in R0 so that its pins face left. It takes 84 of the lower
+arm's 93.15 um, which leaves its 5 um halo below the notch line. This needs
+0.55 H of at least 89 um, or H of at least 162 um, which the outline meets.
+The partial-sum words travel the length of the lower arm and turn the corner
+into the lanes, with a register stage at each end.
+
+The two map SRAMs stand against the notch's lower edge as a facing pair
+(MY, then R0) with a channel of 14.50 um between them, and the row-pass
+SRAM's channel of 12 um lies between the second map SRAM and the row-pass
+SRAM. The lower arm has no room for a third channel, so the shot queue's register file stands in R0 just left of
+the inner corner, back to back with the first map SRAM, with its pins facing
+the lanes and ingress.
 
 Every macro stands upright (R0 or MY), so that its pins face the logic, and
 none is rotated by 90 degrees. Each keeps a 5 um halo and sits on the
@@ -476,7 +528,7 @@ Pins                                      Edge
 ========================================  ===================================================
 ``in_*``                                  Notch's vertical edge, facing the short-range block
 ``out_*``                                 Bottom edge, under the lower arm
-``core_clk``, ``core_rst_n``, scan ports  Left edge
+``core_clk``, ``core_rst_n``, scan ports  Left edge, below the tile store
 ========================================  ===================================================
 
 Signals route on M1 to M7, and M8 and M9 belong to the chip's power grid.
@@ -498,34 +550,61 @@ flops are swapped for scan flops after the floorplan, and the chains are
 stitched by location after the first global placement, each starting and
 ending on the left edge. The SRAMs are not in the chains. ``scan_en`` is
 also the test enable of every clock gate, so every gate is open during
-shift. Chain lengths are derived in `Scan chains`_.
+shift. This covers the gates that synthesis infers as well as the
+instantiated ones, because the scan swap stage connects each inferred gate's
+test enable, which synthesis ties low, to ``scan_en``. Chain lengths are
+derived in `Scan chains`_.
 
 Sizes and margins
 -----------------
 
-The first synthesis and placement will replace the estimates below. Figures
-that have not been measured yet are marked as pending.
+The estimates below were made before the first synthesis. Each measured
+figure names the run or commit it comes from. Figures of the routed layout
+(clock tree, hold, IR drop and routed slack) are not yet measured.
+
+Lane count
+~~~~~~~~~~
+
+The full RTL was synthesized at the slow corner at 12, 16 and 18 lanes (run
+record "Trial synthesis and the lane count", RTL of commit f83682d).
+
+=====  ======  =========  ===========  =====
+Lanes  Cells   Registers  Clock gates  SLVT
+=====  ======  =========  ===========  =====
+12     51,727  15,284     2,294        5.6%
+16     54,937  16,384     2,454        4.6%
+18     60,977  16,709     2,517        5.2%
+=====  ======  =========  ===========  =====
+
+The window, the transpose buffer and the divider do not scale with
+``LANES``, so the lanes are a smaller share of the block than planned. We
+set ``LANES`` to 12, which comes nearest the planned 50,000 cells. After the
+reset of ``out_kind`` the 12-lane netlist has 50,449 cells, 15,473 registers
+and 2,314 clock gates, with 4.9% SLVT (commit 472fe64).
 
 Map time
 ~~~~~~~~
 
-A map is 2,048 + 1,024 = 3,072 outputs, so with ``LANES`` lanes it takes
-17 x ceil(3072 / LANES) cycles of batches, plus window loading, the pass
-switch and pipeline drain.
+A map is 2,048 + 1,024 = 3,072 outputs. Each pass starts with a fresh batch,
+so with ``LANES`` lanes it takes 17 x (ceil(2048 / LANES) + ceil(1024 /
+LANES)) cycles of batches, plus window loading, the pass switch and pipeline
+drain. The measured figures come from the convolver test, and the workload
+run of the testbench gives the same 4,369 cycles at 12 lanes.
 
-=====  =======  ============  ===================  =========  ============================
-Lanes  Batches  Batch cycles  Target (3,600 x      Overhead   Scaled to 16 lanes
-                              16 / LANES)          allowed
-=====  =======  ============  ===================  =========  ============================
-12     256      4,352         4,800                448        3,264 plus overhead
-16     192      3,264         3,600                336        3,264 plus overhead
-18     171      2,907         3,200                293        3,270 plus overhead
-=====  =======  ============  ===================  =========  ============================
+=====  =========  ============  ==============  ========  ========  ==========
+Lanes  Batches    Batch cycles  Target (3,600   Overhead  Measured  Scaled to
+                                x 16 / LANES)   allowed             16 lanes
+=====  =========  ============  ==============  ========  ========  ==========
+12     171 + 86   4,369         4,800           431       4,369     3,277
+16     128 + 64   3,264         3,600           336       3,264     3,264
+18     114 + 57   2,907         3,200           293       2,965     3,336
+=====  =========  ============  ==============  ========  ========  ==========
 
-The count treats both passes as one sequence of batches. At 16 and 18 lanes
-it is the same if the pass switch starts a fresh batch (128 + 64 and
-114 + 57 batches). At 12 lanes a fresh batch at the pass switch adds one
-batch, 4,369 cycles. The measured figure is pending the first workload run.
+At 12 and 16 lanes the measured figure is the batch cycles alone, so window
+loading, the pass switch and the drain are hidden behind batches. At 18
+lanes the window waits 58 cycles a map (see `Convolver schedule`_). At the
+chosen 12 lanes a map takes 4,369 cycles, 3,277 scaled to 16 lanes, against
+the goal of 3,600.
 
 Shot rate and group size
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -533,11 +612,11 @@ Shot rate and group size
 The stream brings at most one record a cycle. In steady state one map period
 carries one tile (512 beats), at most one configuration packet (3 beats) and
 one group of n shots with its group end, so the convolver sets the pace while
-n + 516 is no more than the map period. At the least period of 3,264 cycles
-that allows groups of up to 2,748 shots, so the workload run uses groups of
-about 2,600 to stay limited by the convolver. Between density beats the dose
-unit takes one shot a cycle, and a burst of shots must leave at 99 shots per
-100 cycles or more.
+n + 516 is no more than the map period. At 12 lanes the period is 4,369
+cycles, which allows groups of up to 3,853 shots, so the workload run's
+groups of about 2,600 shots leave the pace to the convolver. Between density
+beats the dose unit takes one shot a cycle, and a burst of shots must leave
+at 99 shots per 100 cycles or more. The burst run measures 100.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -555,9 +634,31 @@ Others       470 ps           941 - 470 - 30 = 441 ps      Each goes to or from 
 
 The budgets are before derates, and they must also hold the wire from the
 pin to the flop and the clock skew allowed to port registers. In shift mode
-every port has 4 ns of a 10 ns period. Placed timing at SS, with scan flops,
-clock gates, variation and uncertainty in, must show a worst setup slack no
-worse than -47 ps (5% of the period) before the RTL is frozen.
+every port has 4 ns of a 10 ns period.
+
+Placed timing
+~~~~~~~~~~~~~
+
+Placed timing at SS, with scan flops, clock gates, variation and uncertainty
+in, must show a worst setup slack no worse than -47 ps (5% of the period)
+before the RTL is frozen. The first placement at 12 lanes (commit 02baec6
+flow) meets this with ideal clocks, estimated parasitics, 5% derates and
+30 ps of uncertainty.
+
+==========================  ==========================================
+Figure                      First placement at 12 lanes, func mode, SS
+==========================  ==========================================
+Worst setup slack           +59.9 ps
+Total negative slack        0
+Worst path                  ``u_conv.g_group[0].u_lane_group.product_first_q``
+                            to ``g_lane[1].u_lane.accumulator_q[35]``
+Clock tree, skew            Not yet measured
+Hold at SS and FF           Not yet measured
+Routed setup slack          Not yet measured
+==========================  ==========================================
+
+The worst path is the accumulate loop of a lane. It starts at the clear
+select, runs through its fan-out buffers and ends after the 36-bit add.
 
 SRAM timing
 ~~~~~~~~~~~
@@ -569,7 +670,8 @@ corner. With the derate and 8 ps of uncertainty an input needs up to 63 ps,
 while an LVT flop gives only about 30 to 45 ps of clock-to-output at FF
 under light loads, so every input needs a hold buffer. The inputs are
 5 x 138 on the 256x128 macros, 2 x 74 on the 256x64 macros and 144 on the
-register file, 982 in all, and we budget about 1,000 hold buffers.
+register file, 982 in all, and the outline counts one hold buffer for each.
+Every figure here rests on the SRAMs' typical view, so it is an estimate.
 
 Outline and utilization
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -577,47 +679,61 @@ Outline and utilization
 Utilization is the area of standard cells and macros over the L-shaped core
 area, and it starts at 54% at the first placement after scan insertion. To
 avoid a jump at scan insertion, every flop is counted at scan-flop area
-(SDFHx1, 0.36 um2, against 0.29 um2 for the plain flop, which adds about
-910 um2 over an estimated 12,500 flops), with one hold buffer per SRAM input.
+(SDFHx1, 0.36 um2, against 0.29 um2 for the plain flop), with one hold
+buffer per SRAM input.
 
-The macros take 5 x 16.72 x 84 + 2 x 16.72 x 42 + 8.36 x 33.6 = 8,708 um2.
-With an estimated 8,600 um2 of cells, the core must be (8,600 + 8,708) / 0.54
-= 32,050 um2. The L's area is 0.82 x 1.5 H^2 = 1.23 H^2, so H = 161.4 um,
-which the lower arm raises to 162 um (see `Floorplan`_). That gives
-W = 243 um, a notch of 97 x 73 um and a core of 32,280 um2.
+The floorplan stage sizes the outline from the synthesized netlist by this
+rule. With a core margin m of 1.08 um, the core of the L is
+(W - 2m)(H - 2m) less the notch of 0.4 W x 0.45 H, with W = 1.5 H. For the
+first placement at 12 lanes (commit 02baec6 flow) the cells take
+9,816.9 um2, the 982 hold buffers 71.6 um2 and the macros
+5 x 16.72 x 84 + 2 x 16.72 x 42 + 8.36 x 33.6 = 8,707.8 um2, so the core
+must be 18,596.3 / 0.54 = 34,438 um2. That gives H = 169.52 um, which is
+rounded up to two rows, 169.56 um.
 
-=============================  ===============  ========================
-Figure                         Estimate         Measured
-=============================  ===============  ========================
-Standard-cell area             8,600 um2        Pending first synthesis
-Standard cells                 about 50,000     Pending first synthesis
-Flops                          about 12,500     Pending first synthesis
-Macro area                     8,708 um2        From the macro views
-Core area                      32,280 um2       Pending first synthesis
-H x W                          162 x 243 um     Pending first synthesis
-Notch                          97 x 73 um       Pending first synthesis
-Utilization after scan         54%              Pending first placement
-=============================  ===============  ========================
+The cell and flop counts below are those of the synthesized netlist
+(commit 472fe64), and the other measured figures those of the first
+placement at 12 lanes (commit 02baec6 flow).
 
-The standard-cell area counts every flop at scan-flop area and one hold
-buffer per SRAM input, and utilization is taken at the first placement after
-scan insertion.
+===============================  ===============  ==================
+Figure                           Estimate         Measured
+===============================  ===============  ==================
+Standard cells                   about 50,000     50,449
+Flops                            about 12,500     15,473
+Standard-cell area               8,600 um2        9,816.9 um2
+Hold buffers                     about 1,000      982, 71.6 um2
+Macro area                       8,708 um2        8,707.8 um2
+Core area                        32,280 um2       34,441.3 um2
+H x W                            162 x 243 um     169.56 x 254.34 um
+Notch                            97 x 73 um       101.74 x 76.41 um
+Utilization by the sizing rule   54%              54.0%
+===============================  ===============  ==================
+
+The standard-cell area counts every flop at scan-flop area, and the hold
+buffers are counted apart. Utilization of the placed cells at 12 lanes has
+not been recorded yet.
 
 Scan chains
 ~~~~~~~~~~~
 
-Each chain holds about a twelfth of the flops. With the estimate of 12,500
-flops that is about 1,042 flops, so shifting one pattern in takes about
-1,042 cycles, or 10.4 us at 100 MHz. The measured length is pending the first scan insertion.
+Each chain holds a twelfth of the flops. At 12 lanes the 15,473 flops make
+chains of 1,289 or 1,290 flops (commit 02baec6 flow), so shifting one
+pattern in takes 1,290 cycles, or 12.9 us at 100 MHz. The scan flops (SDFH)
+have only an inverted output, which drives the next flop's scan input, so a
+chain of odd length returns its pattern inverted at ``scan_out``.
 
 Flops behind gates
 ~~~~~~~~~~~~~~~~~~
 
 At least 90% of the flops must be behind clock gates. The free-clock flops
-are the ingress skid buffer (two entries of 132 bits), the egress skid
-buffer and status FIFO (about 400), the reset pipeline and the seven enable
-flops, about 700 in all. Against an estimated 12,500 flops that puts about
-94% behind gates. The measured share is pending the first synthesis.
+are the ingress front, the egress skid buffer and status FIFO (about 400),
+the reset pipeline and the seven enable flops, about 700 in all, which
+would put about 94% of an estimated 12,500 flops behind gates. Synthesis,
+however, also infers gates below
+the free clock for the registers that load under an enable, such as the
+skid buffers and the status FIFO. The measured share is 99.8% at 12 lanes
+(run record "Trial synthesis and the lane count") and 99.8% on the first
+routed netlist.
 
 Verification plan
 -----------------
@@ -668,12 +784,12 @@ stalls       Random ``out_ready`` and ``in_valid`` gaps over a medium stream, wi
 
 The throughput goals are checked from the printed figures.
 
-================================  ==============  ===========
-Goal                              Limit           Measured
-================================  ==============  ===========
-``map_cycles`` x ``lanes`` / 16   3,600 or less   Pending
-``shot_rate_pct``                 99 or more      Pending
-================================  ==============  ===========
+================================  ==============  ==========================
+Goal                              Limit           Measured at 12 lanes
+================================  ==============  ==========================
+``map_cycles`` x ``lanes`` / 16   3,600 or less   3,277 (4,369 x 12 / 16)
+``shot_rate_pct``                 99 or more      100
+================================  ==============  ==========================
 
 Further checks cover what the testbench runs do not.
 
