@@ -30,6 +30,13 @@ proc driver_of {net} {
   return ""
 }
 
+# Port buffers
+# Every switching port gets a buffer of its own beside the pin. The clock
+# gets its driver from the tree builder, and scan_en, which the constraints
+# hold constant, already drives its own buffer tree.
+buffer_ports -inputs -outputs
+detailed_placement
+
 # Centre of the L
 # The centroid of the die polygon.
 set points [[$block getDieAreaPolygon] getPoints]
@@ -69,7 +76,6 @@ if {[llength $unit_gates] < 8} {
 # cells move beside the gate so that the enable path stays short.
 lassign $unit_gate_pitch pitch_x pitch_y
 set columns 4
-set rows [expr {([llength $unit_gates] + $columns - 1) / $columns}]
 set index 0
 foreach gate $unit_gates {
   set x [expr {$centre_x + ($index % $columns - ($columns - 1) / 2.0) * $pitch_x}]
@@ -97,11 +103,11 @@ foreach gate $unit_gates {
 # Root and trunk
 # The root buffer takes every load of the port's net, and a trunk buffer
 # halfway to the left edge drives it. The tree builder adds a driver at the
-# port.
+# port. Nets and cells get names of their own, which a netlist can't share.
 set clock_port [$block findBTerm core_clk]
 set port_net [$clock_port getNet]
 set root [odb::dbInst_create $block [$db findMaster $clock_root_master] clock_root]
-set root_net [odb::dbNet_create $block clock_root]
+set root_net [odb::dbNet_create $block core_clk_root]
 $root_net setSigType CLOCK
 foreach iterm [$port_net getITerms] {
   $iterm disconnect
@@ -111,7 +117,7 @@ foreach iterm [$port_net getITerms] {
 put_centre $root $centre_x $centre_y
 
 set trunk [odb::dbInst_create $block [$db findMaster $clock_root_master] clock_trunk]
-set trunk_net [odb::dbNet_create $block clock_trunk]
+set trunk_net [odb::dbNet_create $block core_clk_trunk]
 $trunk_net setSigType CLOCK
 [$trunk findITerm A] connect $port_net
 [$trunk findITerm Y] connect $trunk_net
@@ -120,8 +126,12 @@ set port_box [$clock_port getBBox]
 set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2.0 / $dbu}]
 put_centre $trunk [expr {$centre_x / 2.0}] [expr {($port_y + $centre_y) / 2.0}]
 
+# The tree builder would move the unit gates out to their registers, where
+# the buffers above them toggle while the gates are closed. Held in place,
+# they take their clock from the first buffers below the root.
 global_connect
 set_dont_touch [get_cells {clock_root clock_trunk}]
+set_dont_touch $unit_gates
 detailed_placement
 
 # Tree
@@ -135,13 +145,31 @@ check_placement -verbose
 write_stage cts
 
 # Tree report
+# Each unit gate's depth: the cells between the root and its clock pin.
+set report [open $report_dir/cts.txt w]
+foreach gate $unit_gates {
+  set depth 0
+  set driver [driver_of [[$gate findITerm CLK] getNet]]
+  while {$driver ne "" && [$driver getName] ne "clock_root"} {
+    set master_name [[$driver getMaster] getName]
+    if {![regexp {^(BUF|INV|ICG)} $master_name]} {
+      break
+    }
+    incr depth
+    set input [expr {[string match ICG* $master_name] ? "CLK" : "A"}]
+    set driver [driver_of [[$driver findITerm $input] getNet]]
+  }
+  lassign [$gate getLocation] x y
+  puts $report [format "%-34s at (%6.2f, %6.2f), %d cells below the root" [$gate getName] \
+    [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $depth]
+}
+close $report
+report_cts -out_file $report_dir/cts_tree.txt
+
+# Latency and skew
 # The port delays still count from the ideal clock here; the repair stage
 # reads the constraints again against the tree.
 estimate_parasitics -placement
-set report [open $report_dir/cts.txt w]
-puts $report [format "unit gates %d" [llength $unit_gates]]
-close $report
-report_cts -out_file $report_dir/cts_tree.txt
 tee -file $report_dir/cts.txt -append {report_clock_latency}
 tee -file $report_dir/cts.txt -append {report_clock_skew}
 tee -file $report_dir/cts.txt -append {report_clock_skew -hold}

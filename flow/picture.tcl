@@ -10,6 +10,10 @@ set image $build_dir/place.png
 if {[info exists ::env(IMAGE)]} {
   set image $::env(IMAGE)
 }
+set width 1600
+if {[info exists ::env(WIDTH)]} {
+  set width $::env(WIDTH)
+}
 
 read_lef $tech_lef
 foreach flavour $threshold_flavours {
@@ -22,7 +26,7 @@ read_def $build_dir/$stage.def
 
 # Display settings only take effect inside the viewer, which runs the
 # drawing and returns.
-proc draw_layout {image} {
+proc draw_layout {image width} {
   gui::set_display_controls "Layers/*" visible true
   gui::set_display_controls "Nets/Power" visible false
   gui::set_display_controls "Nets/Ground" visible false
@@ -30,6 +34,6 @@ proc draw_layout {image} {
   gui::set_display_controls "Misc/Instances/Names" visible false
   gui::set_display_controls "Misc/Scale bar" visible true
   gui::set_display_controls "Misc/Instances/Blockages" visible true
-  save_image -width 1600 $image
+  save_image -width $width $image
 }
-gui::show "draw_layout $image" false
+gui::show "draw_layout $image $width" false

@@ -194,6 +194,34 @@ set unit_gate_pitch {3.0 2.16}
 
 # Repair after the tree
 # Hold repair may use the kit's delay cells, which the placement stages bar
-# with the other fractional cells.
-set hold_margin 8
+# with the other fractional cells. Behind the tree it mends only the clear
+# misses, the SRAM inputs and the ports, and leaves the near ones to global
+# routing, whose clock wires shift them by several ps.
+set hold_margin_tree -10
+set hold_margin_global 0
 set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+
+# Routing
+# The share of each layer's tracks that global routing leaves to the
+# detailed router, which it needs around pins and vias.
+set routing_adjustment 0.2
+set pin_edge_blockage_layer M5
+set pin_edge_blockage_margin 0.1
+
+# Repair on the routed database
+# Sign-off's own extraction reads hold at FF 2 to 4 ps worse than the
+# flow's, and the chip's flat timing reads a block's hold some ps worse
+# again, so the routed repair keeps 6 ps of hold in hand.
+set setup_margin_routed 0
+set hold_margin_routed 6
+
+# Fill
+# Decap cells and fillers of each flavour, so that a gap takes the implant
+# of its neighbours. The decap cells keep their M1 inside their outline,
+# and the wide ones keep the filler count down.
+set filler_cells {}
+foreach flavour {L R SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend filler_cells ${cell}_ASAP7_75t_$flavour
+  }
+}

@@ -1,4 +1,4 @@
-include = "signoff/fec.limits.toml"
+include = ["signoff/fec.limits.toml", "signoff/fec.sources.toml"]
 design = "design.json"
 
 [files]
