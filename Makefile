@@ -8,8 +8,11 @@ SIGNOFF_JOBS ?= 4
 
 include tools/tools.mk
 include tools/layout.mk
+include tools/route.mk
+include tools/sim.mk
+include tools/power.mk
 
-.PHONY: help ci cases model-test conv-test dose-test bench function early
+.PHONY: help ci cases model-test conv-test dose-test bench function early signoff own-checks
 
 help:
 	@echo "make ci          what CI runs: model, unit benches, function checks, flow to placement, equivalence, early sign-off, floorplan check"
@@ -18,6 +21,8 @@ help:
 	@echo "make place       layout through detailed placement into build/layout"
 	@echo "make eq-place    equivalence of the placed netlist with the RTL"
 	@echo "make early       early sign-off on the placed DEF"
+	@echo "make final       layout to GDS: clock tree, routing, ECO, fill, GDS, picture"
+	@echo "make signoff     everything from a clean checkout to GDS, the whole sign-off and the project's own checks"
 
 # Reference model and cases
 model-test:
@@ -41,4 +46,29 @@ function:
 early: $(LAYOUT_DIR)/place_detail.def
 	$(SIGNOFF) run signoff/fec.toml --early $< -j $(SIGNOFF_JOBS) --out build/signoff/early
 
-ci: model-test conv-test dose-test function place eq-place early check_floorplan
+ci: model-test conv-test dose-test function place eq-place early check_floorplan scan-test xprop-test
+
+# Whole sign-off and the project's own checks on the final layout
+# Every check runs, and the target fails at the end if any of them failed.
+FINAL_NETLIST := $(LAYOUT_DIR)/final.v
+SIGNOFF_OUT := build/signoff/fec
+
+signoff: final
+	status=0; \
+	$(SIGNOFF) run signoff/fec.toml -j 8 --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+own-checks: final
+	status=0; \
+	$(MAKE) --no-print-directory scan-test GATE_NETLIST=$(FINAL_NETLIST) SCAN_DIR=build/verif/scan_final || status=1; \
+	$(MAKE) --no-print-directory xprop-test GATE_NETLIST=$(FINAL_NETLIST) XPROP_DIR=build/verif/xprop_final || status=1; \
+	$(MAKE) --no-print-directory cell-shares NETLIST=$(FINAL_NETLIST) || status=1; \
+	$(MAKE) --no-print-directory power NETLIST=$(FINAL_NETLIST) || status=1; \
+	$(MAKE) --no-print-directory check_floorplan || status=1; \
+	exit $$status
+
+# Small picture of the routed block for the README
+doc/layout.png: flow/picture.tcl $(LAYOUT_DIR)/final.def
+	STAGE=final IMAGE=$@ WIDTH=720 QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/picture.tcl \
+	  > $(LAYOUT_LOGS)/readme_picture.log 2>&1 || { tail -n 30 $(LAYOUT_LOGS)/readme_picture.log; exit 1; }
