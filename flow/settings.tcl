@@ -66,9 +66,10 @@ proc write_stage {name} {
 
 # Outline
 # The outline is an L: a bounding box of 3:2 with the neighbour's notch at
-# its upper right. Leave outline_height empty to size it from the netlist;
-# it is set here once the RTL is frozen and never grows after that.
-set outline_height ""
+# its upper right. It was sized from the netlist at 54% with every flop at
+# scan-flop area, and is frozen with the RTL at 254.34 x 169.56 um; it never
+# grows. An empty outline_height sizes it from the netlist again.
+set outline_height 169.56
 set target_utilization 0.54
 set outline_aspect 1.5
 set notch_width_share 0.40
