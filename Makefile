@@ -64,7 +64,7 @@ own-checks: final
 	$(MAKE) --no-print-directory scan-test GATE_NETLIST=$(FINAL_NETLIST) SCAN_DIR=build/verif/scan_final || status=1; \
 	$(MAKE) --no-print-directory xprop-test GATE_NETLIST=$(FINAL_NETLIST) XPROP_DIR=build/verif/xprop_final || status=1; \
 	$(MAKE) --no-print-directory cell-shares NETLIST=$(FINAL_NETLIST) || status=1; \
-	$(MAKE) --no-print-directory power NETLIST=$(FINAL_NETLIST) || status=1; \
+	$(MAKE) --no-print-directory power NETLIST=$(FINAL_NETLIST) SPEF=$(wildcard $(SIGNOFF_OUT)/parasitics/TT.spef) || status=1; \
 	$(MAKE) --no-print-directory check_floorplan || status=1; \
 	exit $$status
 
