@@ -1,0 +1,20 @@
+Runs
+====
+
+One row for each run that decided something. Setup is at SS in ``func``,
+hold at FF, both in ps; area is the standard-cell area in um2. A record of
+each run stands beside this table.
+
+===  ========================================  =======  ===============  ======  ===  ======  ========  ===  =======
+No.  Record                                    Commit   Stage reached    WNS     TNS  Hold    Overflow  DRC  Area
+===  ========================================  =======  ===============  ======  ===  ======  ========  ===  =======
+1    001-lane-count (12, 16, 18 lanes)         f83682d  synthesis        n/a     n/a  n/a     n/a       n/a  n/a
+2    002-placement-16-lanes                    72de347  placement        +54.7   0    n/a     n/a       n/a  n/a
+3    003-mutants-and-gate-level                472fe64  placement        +59.9   0    n/a     n/a       n/a  n/a
+4    004-first-route-and-signoff               d504c20  sign-off         +29.0   0    +3.8    0         0    10,768
+5    005-signoff-pass                          2c45bf5  SIGNOFF PASS     +29.0   0    +3.8    0         0    10,768
+===  ========================================  =======  ===============  ======  ===  ======  ========  ===  =======
+
+Run 3's slack is that of the placed 12-lane design (worst path from the
+lanes' ``product_first_q`` into the 36-bit accumulate loop), with ideal
+clocks and estimated parasitics.
