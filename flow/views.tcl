@@ -1,0 +1,251 @@
+# Hand-off views of the routed block
+
+source [file join [file dirname [info script]] settings.tcl]
+set_thread_count 4
+
+set views_dir $project_dir/build/views
+set work_dir $views_dir/work
+file mkdir $views_dir $work_dir
+
+# Each run writes one set of views in a session of its own: without CORNER
+# or MODE the netlist, abstract and parasitics, with MODE that mode's
+# constraints at SS, and with CORNER that corner's timing model.
+set corner ""
+if {[info exists ::env(CORNER)]} {
+  set corner $::env(CORNER)
+}
+set mode ""
+if {[info exists ::env(MODE)]} {
+  set mode $::env(MODE)
+}
+if {$corner ni {"" SS FF} || ($mode ne "" && ![dict exists $mode_sdc_files $mode]) || ($corner ne "" && $mode ne "")} {
+  error "give CORNER (SS or FF), MODE ([dict keys $mode_sdc_files]) or neither, not '$corner' '$mode'"
+}
+
+# Libraries of one corner
+# With both corners loaded, a model takes the slow corner's clock-to-output
+# delays, and the clock arrivals that place the port delays are mixed too.
+set library_corner [expr {$corner eq "" ? "SS" : $corner}]
+read_lef $tech_lef
+foreach flavour $threshold_flavours {
+  read_lef $lef_dir/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+foreach master $macro_masters {
+  read_lef $lef_dir/$master.lef
+}
+foreach file [corner_libraries $library_corner] {
+  read_liberty $file
+}
+foreach master $macro_masters {
+  read_liberty $lib_dir/$master.lib
+}
+read_db $build_dir/final.odb
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc microns {value} {
+  global dbu
+  return [format %.3f [expr {double($value) / $dbu}]]
+}
+
+# Rectangles are lists {x0 y0 x1 y1} in database units.
+proc subtract {rectangles hole} {
+  lassign $hole hole_x0 hole_y0 hole_x1 hole_y1
+  set pieces {}
+  foreach rectangle $rectangles {
+    lassign $rectangle x0 y0 x1 y1
+    if {$hole_x0 >= $x1 || $hole_x1 <= $x0 || $hole_y0 >= $y1 || $hole_y1 <= $y0} {
+      lappend pieces $rectangle
+      continue
+    }
+    set low [expr {max($y0, $hole_y0)}]
+    set high [expr {min($y1, $hole_y1)}]
+    if {$y0 < $low} {
+      lappend pieces [list $x0 $y0 $x1 $low]
+    }
+    if {$high < $y1} {
+      lappend pieces [list $x0 $high $x1 $y1]
+    }
+    if {$x0 < $hole_x0} {
+      lappend pieces [list $x0 $low $hole_x0 $high]
+    }
+    if {$hole_x1 < $x1} {
+      lappend pieces [list $hole_x1 $low $x1 $high]
+    }
+  }
+  return $pieces
+}
+
+# The pin and the stretch from it to the nearest edge of the die
+proc reach_to_edge {pin edges} {
+  lassign $pin x0 y0 x1 y1
+  set best ""
+  foreach edge $edges {
+    lassign $edge edge_x0 edge_y0 edge_x1 edge_y1
+    if {$edge_x0 == $edge_x1 && $y0 < $edge_y1 && $y1 > $edge_y0} {
+      set distance [expr {max($edge_x0 - $x1, $x0 - $edge_x0)}]
+      set reach [list [expr {min($x0, $edge_x0)}] $y0 [expr {max($x1, $edge_x0)}] $y1]
+    } elseif {$edge_y0 == $edge_y1 && $x0 < $edge_x1 && $x1 > $edge_x0} {
+      set distance [expr {max($edge_y0 - $y1, $y0 - $edge_y0)}]
+      set reach [list $x0 [expr {min($y0, $edge_y0)}] $x1 [expr {max($y1, $edge_y0)}]]
+    } else {
+      continue
+    }
+    if {$distance >= 0 && ($best eq "" || $distance < [lindex $best 0])} {
+      set best [list $distance $reach]
+    }
+  }
+  if {$best eq ""} {
+    error "no edge of the die faces the pin at $pin"
+  }
+  return [lindex $best 1]
+}
+
+proc read_file {name} {
+  set handle [open $name]
+  set text [read $handle]
+  close $handle
+  return $text
+}
+
+proc write_file {name text} {
+  set handle [open $name w]
+  puts -nonewline $handle $text
+  close $handle
+}
+
+if {$corner eq "" && $mode eq ""} {
+
+  # Netlist
+  write_verilog $views_dir/fec.v
+
+  # Outline
+  # The L as its edges, and as rectangles between the heights of its corners
+  set points [[$block getDieAreaPolygon] getPoints]
+  set edges {}
+  foreach start $points end [concat [lrange $points 1 end] [lrange $points 0 0]] {
+    lassign $start xa ya
+    lassign $end xb yb
+    lappend edges [list [expr {min($xa, $xb)}] [expr {min($ya, $yb)}] [expr {max($xa, $xb)}] [expr {max($ya, $yb)}]]
+  }
+  set heights [lsort -integer -unique [lmap point $points {lindex $point 1}]]
+  set outline {}
+  foreach low [lrange $heights 0 end-1] high [lrange $heights 1 end] {
+    set crossings {}
+    foreach edge $edges {
+      lassign $edge x0 y0 x1 y1
+      if {$x0 == $x1 && $y0 <= $low && $y1 >= $high} {
+        lappend crossings $x0
+      }
+    }
+    foreach {left right} [lsort -integer $crossings] {
+      lappend outline [list $left $low $right $high]
+    }
+  }
+
+  # Pins
+  # The router's abstract gives the pins: the signal pins on their edges, and
+  # the grid's M7 straps as VDD and VSS, on which the chip's M8 straps land.
+  set abstract $work_dir/abstract.lef
+  write_abstract_lef -bloat_occupied_layers $abstract
+  set abstract_lines [split [read_file $abstract] \n]
+  set obstruction_start [lsearch -exact $abstract_lines "  OBS"]
+  if {$obstruction_start < 0} {
+    error "the abstract has no obstructions to replace"
+  }
+
+  # Obstructions
+  # M1 to M7 are blocked over the L, which leaves the notch to the neighbour
+  # and M8 and M9 to the chip's grid. Each pin keeps one spacing of its layer
+  # clear round it, and a signal pin also the stretch to its edge, because
+  # the notch pins stand two tracks inside the notch edge.
+  set holes {}
+  foreach bterm [$block getBTerms] {
+    set signal [expr {[$bterm getSigType] in {SIGNAL CLOCK}}]
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        set layer [$box getTechLayer]
+        set spacing [$layer getSpacing]
+        set shape [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        if {$signal} {
+          set shape [reach_to_edge $shape $edges]
+        }
+        lassign $shape x0 y0 x1 y1
+        dict lappend holes [$layer getName] \
+          [list [expr {$x0 - $spacing}] [expr {$y0 - $spacing}] [expr {$x1 + $spacing}] [expr {$y1 + $spacing}]]
+      }
+    }
+  }
+
+  set lines [list "# Abstract of the FEC block, written by flow/views.tcl from the routed database"]
+  foreach line [lrange $abstract_lines 0 [expr {$obstruction_start - 1}]] {
+    if {![string match "#*" $line]} {
+      lappend lines $line
+    }
+  }
+  lappend lines "  OBS"
+  foreach layer {M1 M2 M3 M4 M5 M6 M7} {
+    set rectangles $outline
+    if {[dict exists $holes $layer]} {
+      foreach hole [dict get $holes $layer] {
+        set rectangles [subtract $rectangles $hole]
+      }
+    }
+    lappend lines "    LAYER $layer ;"
+    foreach rectangle [lsort -integer -index 1 [lsort -integer -index 0 $rectangles]] {
+      lappend lines "      RECT [join [lmap value $rectangle {microns $value}]] ;"
+    }
+  }
+  lappend lines "  END" "END [$block getName]" "" "END LIBRARY" ""
+  write_file $views_dir/fec.lef [join $lines \n]
+
+  # Parasitics
+  # The kit has one set of extraction rules, so one extraction gives the
+  # files of both corners, and the corners differ in their cells alone.
+  source $platform_dir/setRC.tcl
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  foreach {role tag} $corner_tags {
+    write_spef $views_dir/fec_$tag.spef
+  }
+
+} elseif {$mode ne ""} {
+
+  read_spef $views_dir/fec_SS.spef
+  set ::clock_tree_built 1
+
+  # Constraints
+  # The project's constraints place the port delays at the register nearest
+  # the mean clock arrival. write_sdc keeps that register as -reference_pin,
+  # so that the file stands without the helper that chose it. It also names
+  # the slow library of each driving cell, which is left out, so that each
+  # corner takes its own.
+  set source_file [dict get $mode_sdc_files $mode]
+  read_sdc $source_file
+  write_sdc $work_dir/fec_$mode.sdc
+  set text [read_file $work_dir/fec_$mode.sdc]
+  regsub -all -line {^# (generated-by|libraries:).*\n} $text {} text
+  regsub -all -line {^(set_driving_cell.*) -library \S+} $text {\1} text
+  write_file $views_dir/fec_$mode.sdc \
+    "# Mode $mode of the FEC block, written by flow/views.tcl from [file tail $source_file] and the routed block\n$text"
+  puts [format "mean clock arrival at SS in mode %s: %.1f" $mode [mean_clock_arrival core_clk]]
+
+} else {
+
+  read_spef $views_dir/fec_$corner.spef
+  set ::clock_tree_built 1
+
+  # Timing model
+  # The model is timed from the functional constraints without their driving
+  # cells, so that the chip counts its own drivers once, and with scan_en
+  # free, so that scan_en gets its setup and hold arcs. Every other arc is
+  # the same as with scan_en held low. The setup and hold arcs keep the
+  # block's derates, while the clock-to-output arcs are written without
+  # them, and the chip's own derates then apply to those.
+  set text [read_file [dict get $mode_sdc_files func]]
+  regsub -all -line {^\s*(set_driving_cell|set_case_analysis)\s.*$} $text {} text
+  set model_sdc $work_dir/model_$corner.sdc
+  write_file $model_sdc $text
+  read_sdc $model_sdc
+  write_timing_model -library_name fec_$corner -cell_name fec $views_dir/fec_$corner.lib
+}

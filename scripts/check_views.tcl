@@ -1,0 +1,299 @@
+# Hand-off views read back and held to the netlist's ports
+
+set script_dir [file dirname [file normalize [info script]]]
+source $script_dir/../flow/settings.tcl
+set_thread_count 4
+
+set views_dir $project_dir/build/views
+if {[info exists ::env(VIEWS)]} {
+  set views_dir [file normalize $::env(VIEWS)]
+}
+set def_file $build_dir/final.def
+set corners {SS FF}
+set clock_port core_clk
+set block_layers {M1 M2 M3 M4 M5 M6 M7}
+set supply_layer M7
+set edge_tolerance 0.2
+
+set failures 0
+
+proc verdict {name passed detail} {
+  global failures
+  if {$passed} {
+    puts [format "pass  %-24s %s" $name $detail]
+  } else {
+    puts [format "FAIL  %-24s %s" $name $detail]
+    incr failures
+  }
+}
+
+# The warnings and errors of a reading command, but for those that match
+# allowed. A file that reads with a warning fails like one that doesn't read.
+proc complaints {command {allowed {}}} {
+  set messages ""
+  if {[catch {tee -quiet -variable messages $command} error]} {
+    append messages "\nERROR $error"
+  }
+  set found {}
+  foreach line [split $messages \n] {
+    if {[regexp {WARNING|ERROR} $line] && ($allowed eq "" || ![regexp $allowed $line])} {
+      lappend found $line
+    }
+  }
+  return $found
+}
+
+proc first_lines {lines} {
+  return [join [lrange $lines 0 2] " | "]
+}
+
+proc overlap {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  return [expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}]
+}
+
+proc distance_to_outline {box edges} {
+  lassign $box x0 y0 x1 y1
+  set nearest inf
+  foreach edge $edges {
+    lassign $edge ex0 ey0 ex1 ey1
+    set dx [expr {max(0, max($ex0 - $x1, $x0 - $ex1))}]
+    set dy [expr {max(0, max($ey0 - $y1, $y0 - $ey1))}]
+    set nearest [expr {min($nearest, hypot($dx, $dy))}]
+  }
+  return $nearest
+}
+
+# Netlist
+# Its ports are the list that every other view is held to.
+read_lef $tech_lef
+foreach flavour $threshold_flavours {
+  read_lef $lef_dir/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+foreach master $macro_masters {
+  read_lef $lef_dir/$master.lef
+}
+foreach file [corner_libraries SS] {
+  read_liberty $file
+}
+foreach master $macro_masters {
+  read_liberty $lib_dir/$master.lib
+}
+set problems [complaints [list read_verilog $views_dir/fec.v]]
+# The kit's fill, decap and tap cells have no timing view.
+lappend problems {*}[complaints [list link_design fec] {ORD-2011\] LEF master (DECAP|FILLER|TAPCELL)\S+ has no liberty cell}]
+verdict netlist [expr {![llength $problems]}] [first_lines $problems]
+if {[llength $problems]} {
+  puts "check_views: $failures faults"
+  exit 1
+}
+
+set ports {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND}} {
+    dict set ports [$bterm getName] [string tolower [$bterm getIoType]]
+  }
+}
+verdict ports [expr {[dict size $ports] > 0}] "[dict size $ports] in the netlist"
+
+# Constraints
+# Each mode reads on the netlist with no warning and without the helper that
+# the project's own constraints source.
+dict for {mode file} $mode_sdc_files {
+  set problems [complaints [list read_sdc -mode $mode $views_dir/fec_$mode.sdc]]
+  verdict "sdc $mode" [expr {![llength $problems]}] [first_lines $problems]
+}
+set helper_loaded [expr {[info commands at_mean_arrival] ne ""}]
+verdict "sdc stand alone" [expr {!$helper_loaded}] [expr {$helper_loaded ? "a file sourced the helper" : "no helper sourced"}]
+
+# Parasitics
+foreach corner $corners {
+  set problems [complaints [list read_spef $views_dir/fec_$corner.spef]]
+  verdict "spef $corner" [expr {![llength $problems]}] [first_lines $problems]
+}
+
+# Abstract
+set problems [complaints [list read_lef $views_dir/fec.lef]]
+verdict "lef read" [expr {![llength $problems]}] [first_lines $problems]
+set master [[ord::get_db] findMaster fec]
+if {$master eq "NULL"} {
+  verdict "lef macro" 0 "no macro fec"
+  puts "check_views: $failures faults"
+  exit 1
+}
+set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+
+# The die outline from the routed layout's DEF, in the LEF's units
+set handle [open $def_file]
+set def_units $dbu
+set outline {}
+while {[gets $handle line] >= 0} {
+  regexp {^\s*UNITS\s+DISTANCE\s+MICRONS\s+(\d+)} $line -> def_units
+  if {[regexp {^\s*DIEAREA\s+(.*);} $line -> points]} {
+    set outline [lmap value [regexp -all -inline {\-?\d+} $points] {expr {$value * $dbu / $def_units}}]
+    break
+  }
+}
+close $handle
+if {![llength $outline]} {
+  error "no DIEAREA in $def_file"
+}
+set xs [lmap {x y} $outline {set x}]
+set ys [lmap {x y} $outline {set y}]
+set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+verdict "lef size" [expr {[$master getType] eq "BLOCK" && [$master getWidth] == $width && [$master getHeight] == $height}] \
+  "[$master getType] [expr {[$master getWidth] / double($dbu)}] x [expr {[$master getHeight] / double($dbu)}] um"
+
+set edges {}
+if {[llength $outline] == 4} {
+  lassign $outline x0 y0 x1 y1
+  set outline [list $x0 $y0 $x1 $y0 $x1 $y1 $x0 $y1]
+}
+foreach {xa ya} $outline {xb yb} [concat [lrange $outline 2 end] [lrange $outline 0 1]] {
+  lappend edges [list [expr {min($xa, $xb)}] [expr {min($ya, $yb)}] [expr {max($xa, $xb)}] [expr {max($ya, $yb)}]]
+}
+
+set pin_shapes {}
+set missing {}
+set wrong {}
+set inside {}
+set supplies {}
+foreach mterm [$master getMTerms] {
+  set name [$mterm getName]
+  set boxes {}
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      set layer [[$box getTechLayer] getName]
+      set shape [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      lappend boxes [list $layer $shape]
+      dict lappend pin_shapes $layer $shape
+    }
+  }
+  if {[$mterm getSigType] in {POWER GROUND}} {
+    set layers [lsort -unique [lmap box $boxes {lindex $box 0}]]
+    dict set supplies $name "[llength $boxes] shapes on $layers"
+    if {$layers ne $supply_layer} {
+      lappend wrong "$name on $layers"
+    }
+    continue
+  }
+  if {![dict exists $ports $name]} {
+    lappend wrong "$name not a port"
+  } elseif {[string tolower [$mterm getIoType]] ne [dict get $ports $name]} {
+    lappend wrong "$name [$mterm getIoType]"
+  }
+  if {![llength $boxes]} {
+    lappend missing "$name without shapes"
+  }
+  foreach box $boxes {
+    set gap [expr {[distance_to_outline [lindex $box 1] $edges] / double($dbu)}]
+    if {$gap > $edge_tolerance} {
+      lappend inside "$name [format %.3f $gap] um"
+    }
+  }
+}
+dict for {name direction} $ports {
+  if {[$master findMTerm $name] eq "NULL"} {
+    lappend missing $name
+  }
+}
+verdict "lef pins" [expr {![llength $missing] && ![llength $wrong]}] \
+  "[expr {[llength [$master getMTerms]] - [dict size $supplies]}] signal pins; [first_lines [concat $missing $wrong]]"
+verdict "lef pins on edges" [expr {![llength $inside]}] "within $edge_tolerance um of the outline; [first_lines $inside]"
+verdict "lef supplies" [expr {[dict size $supplies] == 2}] [join [lmap {name text} $supplies {string cat "$name $text"}] ", "]
+
+set obstruction_layers {}
+set covered_pins {}
+foreach box [$master getObstructions] {
+  set layer [[$box getTechLayer] getName]
+  set shape [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  dict incr obstruction_layers $layer
+  if {[dict exists $pin_shapes $layer]} {
+    foreach pin [dict get $pin_shapes $layer] {
+      if {[overlap $shape $pin]} {
+        lappend covered_pins "$layer at $pin"
+      }
+    }
+  }
+}
+verdict "lef obstructions" [expr {[lsort [dict keys $obstruction_layers]] eq [lsort $block_layers]}] \
+  "layers [lsort [dict keys $obstruction_layers]]"
+verdict "lef pins uncovered" [expr {![llength $covered_pins]}] [first_lines $covered_pins]
+
+# Timing models
+# Every port is a pin of the model with the netlist's direction. The clock
+# is a clock pin, each other input has setup and hold arcs from it, and each
+# output a clock-to-output arc.
+foreach corner $corners {
+  set problems [complaints [list read_liberty $views_dir/fec_$corner.lib]]
+  verdict "lib $corner read" [expr {![llength $problems]}] [first_lines $problems]
+  set cell [lindex [get_lib_cells -quiet fec_$corner/fec] 0]
+  if {$cell eq ""} {
+    verdict "lib $corner cell" 0 "no cell fec in library fec_$corner"
+    continue
+  }
+
+  set pins {}
+  foreach pin [get_lib_pins fec_$corner/fec/*] {
+    if {![$pin is_bus]} {
+      dict set pins [get_property $pin name] $pin
+    }
+  }
+  set missing {}
+  set wrong {}
+  dict for {name direction} $ports {
+    if {![dict exists $pins $name]} {
+      lappend missing $name
+    } elseif {[get_property [dict get $pins $name] direction] ne $direction} {
+      lappend wrong "$name [get_property [dict get $pins $name] direction]"
+    }
+  }
+  dict for {name pin} $pins {
+    if {![dict exists $ports $name]} {
+      lappend wrong "$name not a port"
+    }
+  }
+  verdict "lib $corner pins" [expr {![llength $missing] && ![llength $wrong]}] \
+    "[dict size $pins] pins; [first_lines [concat $missing $wrong]]"
+
+  set roles {}
+  foreach arc_set [$cell timing_arc_sets] {
+    set from [$arc_set from]
+    set to [$arc_set to]
+    if {$from ne "NULL" && $to ne "NULL" && [$from name] eq $clock_port} {
+      dict lappend roles [$to name] [$arc_set role]
+    }
+  }
+  set unclocked {}
+  dict for {name direction} $ports {
+    if {$name eq $clock_port} {
+      if {![dict exists $pins $name] || ![get_property [dict get $pins $name] is_register_clock]} {
+        lappend unclocked "$name not a clock"
+      }
+      continue
+    }
+    set found {}
+    if {[dict exists $roles $name]} {
+      set found [dict get $roles $name]
+    }
+    if {$direction eq "input"} {
+      set needed {setup hold}
+    } else {
+      set needed {{Reg Clk to Q}}
+    }
+    foreach role $needed {
+      if {$role ni $found} {
+        lappend unclocked "$name no $role"
+      }
+    }
+  }
+  verdict "lib $corner arcs" [expr {![llength $unclocked]}] \
+    "[llength [$cell timing_arc_sets]] arc sets; [first_lines $unclocked]"
+}
+
+puts "check_views: $failures faults"
+if {$failures} {
+  exit 1
+}
