@@ -11,6 +11,7 @@ include tools/layout.mk
 include tools/route.mk
 include tools/sim.mk
 include tools/power.mk
+include tools/views.mk
 
 .PHONY: help ci cases model-test conv-test dose-test bench function early signoff own-checks
 
@@ -22,6 +23,7 @@ help:
 	@echo "make eq-place    equivalence of the placed netlist with the RTL"
 	@echo "make early       early sign-off on the placed DEF"
 	@echo "make final       layout to GDS: clock tree, routing, ECO, fill, GDS, picture"
+	@echo "make views       hand-off views: netlist, LEF, Liberty at SS and FF, SPEF, SDC per mode"
 	@echo "make signoff     everything from a clean checkout to GDS, the whole sign-off and the project's own checks"
 
 # Reference model and cases
@@ -53,7 +55,7 @@ ci: model-test conv-test dose-test function place eq-place early check_floorplan
 FINAL_NETLIST := $(LAYOUT_DIR)/final.v
 SIGNOFF_OUT := build/signoff/fec
 
-signoff: final
+signoff: final views
 	status=0; \
 	$(SIGNOFF) run signoff/fec.toml -j 8 --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
