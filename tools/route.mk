@@ -1,4 +1,4 @@
-# Layout from detailed placement to the final views: clock tree, scan chains, repair,
+# Layout from detailed placement to the final views: clock tree, repair,
 # routing, ECO, fill and GDS. Each stage is a script in flow/ that the router
 # runs on the previous stage's database (layout_stage in tools/layout.mk).
 
@@ -9,10 +9,7 @@ ROUTE_CONSTRAINTS := constraints/fec_func.sdc constraints/fec_shift.sdc
 $(LAYOUT_DIR)/cts.odb: flow/cts.tcl $(LAYOUT_SETTINGS) $(ROUTE_CONSTRAINTS) $(LAYOUT_DIR)/place_detail.odb
 	$(call layout_stage,cts)
 
-$(LAYOUT_DIR)/scan_restitch.odb: flow/scan_restitch.tcl $(LAYOUT_SETTINGS) $(LAYOUT_DIR)/cts.odb
-	$(call layout_stage,scan_restitch)
-
-$(LAYOUT_DIR)/repair_post_cts.odb: flow/repair_post_cts.tcl $(LAYOUT_SETTINGS) $(ROUTE_CONSTRAINTS) $(LAYOUT_DIR)/scan_restitch.odb
+$(LAYOUT_DIR)/repair_post_cts.odb: flow/repair_post_cts.tcl $(LAYOUT_SETTINGS) $(ROUTE_CONSTRAINTS) $(LAYOUT_DIR)/cts.odb
 	$(call layout_stage,repair_post_cts)
 
 $(LAYOUT_DIR)/route_global.odb: flow/route_global.tcl $(LAYOUT_SETTINGS) $(ROUTE_CONSTRAINTS) $(LAYOUT_DIR)/repair_post_cts.odb
