@@ -12,52 +12,83 @@ convolver lanes (``LANES`` = 12).
 The port-level contract is the FEC block interface, and the design is
 described in the FEC block specification. These notes collect what the chip
 team needs to place, connect, time, power and test the block. Figures marked
-with a commit come from the run of that commit. The block has not been
-signed off, and the outline is not frozen yet.
+with a commit come from the run of that commit.
+
+The RTL and the outline are frozen (commit ae08f93, "Freeze the outline at
+254.34 x 169.56 um with the RTL"). After the freeze the outline never grows,
+and an RTL change needs a reason from a report, a review or a failing test.
+The whole sign-off run on commit 2c45bf5, rebuilt from an empty build
+folder, ended in SIGNOFF PASS (run record "Sign-off of the frozen design").
+Figures marked sign-off below come from that run, and figures marked own
+checks from the project's checks on its final netlist.
 
 Hand-off set
 ------------
 
-The block is handed over as the views below, built from the repository by
-make. The targets that collect them are not complete yet.
+The layout flow writes the routed database and the GDS. ``make views``
+writes the other views from the routed database into ``build/views``, and
+``scripts/check_views.tcl`` reads every one of them back and holds it to the
+netlist's ports.
 
-===================  ==============================================  ====================================
-View                 Content                                         State
-===================  ==============================================  ====================================
-Routed database      The placed and routed block                     Written by the layout flow
-GDS                  The merged layout of the block                  Written by the layout flow
-Netlist              The final netlist, with scan chains, clock      Written by the layout flow
-                     tree and hold buffers
-SPEF                 Extracted parasitics of the routed block        Not produced yet
-SDC                  Constraints for the ``func`` and ``shift``      Written for both modes
-                     modes
-LEF                  Abstract with pins, obstructions and the        Not produced yet
-                     power straps
-Liberty, SS and FF   Timing models of the block                      Not produced yet
-===================  ==============================================  ====================================
+===================  ====================================  ==============================================
+View                 File                                  Content
+===================  ====================================  ==============================================
+Routed database      ``build/layout/final.odb``            The placed and routed block
+GDS                  ``build/layout/final.gds``            The merged layout of the block
+Netlist              ``fec.v``                             The final netlist, with scan chains, clock
+                                                           tree and hold buffers
+LEF                  ``fec.lef``                           Abstract with pins, obstructions and the
+                                                           M7 power straps
+Liberty, SS and FF   ``fec_SS.lib``, ``fec_FF.lib``        Timing models of the block
+SPEF, SS and FF      ``fec_SS.spef``, ``fec_FF.spef``      Parasitics of the routed block
+SDC                  ``fec_func.sdc``, ``fec_shift.sdc``   Stand-alone constraints of the ``func`` and
+                                                           ``shift`` modes
+===================  ====================================  ==============================================
 
-Until the LEF and Liberty views exist, the chip can place and time the block
-only from its routed database and netlist.
+The LEF's SIZE is the bounding box, because the kit's technology LEF has no
+OVERLAP layer to describe the L. Its obstructions cover M1 to M7 over the L
+only, so the notch is left free of obstructions, but a chip placer still
+sees the whole bounding box.
+
+Each Liberty corner is written in a session of its own, from the ``func``
+constraints without their driving cells. The arcs count from the
+``core_clk`` pin and so include the clock insertion delay, with a mean
+clock arrival at the registers of 352.7 ps at SS and 208.7 ps at FF. The
+clock-to-output arcs carry no derate, so the chip applies its own 5% to
+them. The setup and hold arcs already include the block's derates. The
+models leave ``scan_en`` unconstrained, so the chip must hold ``scan_en``
+low in its functional timing.
+
+The two SPEF files come from the router's extraction with the kit's single
+set of RC rules, so they are equal, and the corners differ in their cells
+alone. Sign-off's own extraction reads hold at FF 2.2 ps worse than these
+files.
+
+The SDC files stand alone. Their port delays are plain numbers with a
+reference pin, the clock pin of a register at the mean clock arrival. In
+``shift`` mode that register sits behind a clock gate, and OpenSTA passes no
+clock edge through a gate whose test enable is held at 1, so the shift port
+delays of ``fec_shift.sdc`` drop out in OpenSTA.
 
 Outline
 -------
 
 The outline is an L whose bounding box is 3:2, with the short-range
-correction block in the upper-right notch. The figures below are those of
-the first placement at 12 lanes (commit 02baec6 flow). The outline is sized
-again from each synthesized netlist until the RTL is frozen, and after that
-it never grows.
+correction block in the upper-right notch. It was sized from the synthesized
+netlist and frozen with the RTL in commit ae08f93, and from then on it never
+grows. The utilization after placement comes from the floorplan check of the
+sign-off run.
 
 ======================  ==================================================
 Figure                  Value
 ======================  ==================================================
-Bounding box (W x H)    254.34 x 169.56 um
+Bounding box (W x H)    254.34 x 169.56 um, 43,125.9 um2
 Notch (W x H)           101.74 x 76.41 um, inner corner at (152.60, 93.15)
 Die polygon             (0, 0), (254.34, 0), (254.34, 93.15),
                         (152.60, 93.15), (152.60, 169.56), (0, 169.56)
 Core                    The same L, 1.08 um inside the die
 L-shaped core area      34,441.3 um2
-Utilization             54.0% by the sizing rule
+Utilization over the L  54.0% by the sizing rule, 55.3% after placement
 ======================  ==================================================
 
 The die and core are drawn as the polygon, and the rows stop at the notch.
@@ -69,8 +100,9 @@ Pins
 ----
 
 Every port stands on one edge, chosen from the data flow. The positions are
-pin centres in the first placement at 12 lanes (commit 02baec6 flow), in um
-from the lower-left corner of the bounding box.
+pin centres in the signed-off layout (commit 2c45bf5), in um from the
+lower-left corner of the bounding box. They have not moved since the first
+placement at 12 lanes (commit 02baec6 flow).
 
 ======================================  ===========  =====  =============================================
 Ports                                   Edge         Layer  Position
@@ -98,9 +130,10 @@ Port timing
 The external delays of the block's constraints are the chip's share of each
 boundary path. They count from the clock edge at the block's registers,
 taken at the mean arrival of the clock there, and not from the ``core_clk``
-pin. The block's tree clocks its port registers within 47 ps of that mean.
-The chip must therefore time the boundary against the block's mean
-insertion delay, which has not been measured yet.
+pin. The block's tree must clock its port registers within 47 ps of that
+mean, and sign-off measures 16 ps. The chip must therefore time the boundary
+against the block's mean insertion delay, 352.7 ps at SS and 208.7 ps at FF
+(hand-off views). The Liberty models already include it.
 
 ===================  ==============  ===========  ======  =====================================
 Ports                External delay  Internal     Load    Boundary register
@@ -139,10 +172,23 @@ func       941 ps   0          30 ps, 8 ps
 shift      10 ns    1          30 ps, 8 ps
 =========  =======  =========  ===========================
 
-The clock tree's insertion delay and skew, and hold at SS and FF, belong to
-the routed figures, which have not been measured yet. The first placement
-shows a worst setup slack of +59.9 ps and no negative slack at SS with ideal
-clocks and estimated parasitics (commit 02baec6 flow).
+The routed figures below come from sign-off, with extracted parasitics.
+
+========================================  ===========  =====================
+Figure                                    Limit        Sign-off
+========================================  ===========  =====================
+Setup, ``func``, SS                       At least 0   +29.0 ps
+Hold, ``func`` and ``shift``, FF          At least 0   +3.8 ps
+Hold, ``func`` and ``shift``, SS          At least 0   +9.8 ps
+Setup, ``shift``, SS                      At least 0   +5,552 ps
+Clock latency, SS and FF                               353 ps and 209 ps
+Clock skew, SS                                         38 ps
+Port registers from the mean arrival      47 ps        16 ps
+Clock-pin slew, TT                        60 ps        42 ps
+========================================  ===========  =====================
+
+The routed block holds 3,743 hold buffers, 495 of them at SRAM inputs and
+2,548 on scan inputs.
 
 ``core_rst_n`` is synchronous and active low, and it is timed as a
 functional input with the 470 ps external delay. It must be held low for at
@@ -189,23 +235,25 @@ Power and IR drop
 
 Power is taken at TT (0.7 V, 25 C) from the activity of three testbench
 runs, after the first map. The figures count standard cells only and come
-from the first routed 12-lane netlist, with wires estimated from the
-placement, because the routed layout has not been extracted yet.
+from the own checks on the final netlist, with the TT parasitics that the
+sign-off run extracted.
 
 =============  =================================================  ==========  ===========  ========
 Workload       Stimulus                                           Power       Of full      Target
 =============  =================================================  ==========  ===========  ========
-Full load      Workload run                                       31.95 mW    100%         Reference
-Partial load   One shot every four cycles, one tile every four    11.42 mW    35.7%        40%
+Full load      Workload run                                       31.32 mW    100%         Reference
+Partial load   One shot every four cycles, one tile every four    11.14 mW    35.6%        40%
                map periods
-Idle           No records, ``out_ready`` high                     0.687 mW    2.1%         15%
+Idle           No records, ``out_ready`` high                     0.653 mW    2.1%         15%
 =============  =================================================  ==========  ===========  ========
 
 Idle power is mostly the clock tree above the unit gates, which runs
 whenever ``core_clk`` runs. In the partial run the dose unit's gate stays
 open throughout, because at one shot in four cycles its 24-stage pipeline is
-never empty. Of the routed netlist's 59,210 cells 3.2% are SLVT, against a
-limit of 35%, and 99.8% of the flops are behind clock gates.
+never empty. With the SRAMs the workload run takes 65.2 mW at TT
+(sign-off), where the SRAMs' power comes from their typical views and is an
+estimate. Of the final netlist's 59,257 cells 3.2% are SLVT, against a limit
+of 35%, and 99.8% of the flops are behind clock gates (own checks).
 
 The block's grid has M1 and M2 rails and straps on M5, M6 and M7, and its
 supply pins are the M7 straps. The chip feeds it where its own M8 straps
@@ -223,9 +271,11 @@ Static IR drop within the block            At most 3% of the supply on
                                            each rail
 =========================================  ==============================
 
-The block's 3% counts from the M8 crossings down. The drop in the chip's own
-grid above them adds to it, so the chip's budget must leave room for both.
-The static IR drop has not been measured yet.
+Sign-off measures a static IR drop of 1.09% on VDD and 0.93% on VSS, with
+feed points where the chip's M8 straps, 40 um a rail, cross the block's M7
+straps. The block's 3% counts from the M8 crossings down. The drop in the
+chip's own grid above them adds to it, so the chip's budget must leave room
+for both.
 
 Routing layers
 --------------
@@ -239,14 +289,18 @@ Scan
 ----
 
 The block has full scan in 12 chains, shifted at 100 MHz with ``scan_en``
-high. At 12 lanes a chain holds 1,289 or 1,290 flops (commit 02baec6 flow),
-so one pattern takes 1,290 shift cycles, or 12.9 us. The SRAMs are not in
-the chains. Capture uses the functional mode, with ``scan_en`` low.
+high. At 12 lanes a chain holds 1,289 or 1,290 flops in the final netlist
+(own checks), so one pattern takes 1,290 shift cycles, or 12.9 us. The SRAMs
+are not in the chains. Capture uses the functional mode, with ``scan_en``
+low. The scan shift simulation of the final netlist passes through all 12
+chains (own checks).
 
 The scan flops have only an inverted output, which drives the next flop's
 scan input, so a chain of odd length returns its pattern inverted at
 ``scan_out``. The stitching stage reports the length of every chain, and
-the expected values of each odd chain must be inverted.
+the expected values of each odd chain must be inverted. In the final
+netlist chains 0, 1, 3, 5, 6, 8 and 10 hold 1,289 flops and return their
+pattern inverted.
 
 ``scan_en`` is also the test enable of every clock gate, both those in the
 RTL and those that synthesis infers, so every gate is open during shift.
@@ -255,16 +309,27 @@ RTL and those that synthesis infers, so every gate is open during shift.
 Known limits
 ------------
 
+* The SRAMs have a single timing view, at 0.7 V and 25 C, which the
+  constraints derate by 10%. Every timing figure that rests on an SRAM path,
+  and the SRAMs' power, is therefore an estimate.
 * At 12 lanes a map takes 4,369 cycles (257 batches of 17), which is 4.1 us
   at 941 ps. Scaled to 16 lanes that is 3,277 cycles against the goal of
   3,600, but the chip sees 4,369 cycles per 32 x 32 map. The figure comes
   from the workload run of the testbench and the convolver test.
-* The SRAMs have a single timing view, at 0.7 V and 25 C, which the
-  constraints derate by 10%. Every timing figure that rests on an SRAM path
-  is therefore an estimate.
-* The power figures use estimated wires, not extracted parasitics.
-* The clock tree, hold, routed setup slack and static IR drop have not been
-  measured yet.
-* The LEF, the Liberty views and the SPEF are not produced yet.
-* The outline is not frozen, so the figures under Outline and Pins may still
-  change before the RTL is frozen.
+* The chains are stitched by location before the clock tree, which costs
+  about 2,500 hold buffers on scan inputs. A restitch after the tree was
+  tried (run record "Scan restitch after the clock tree"). It saved 2,269
+  hold buffers, but it tied ``scan_out`` straight to functional flop outputs
+  and failed sign-off's structure, electrical and equivalence checks, so it
+  was taken out.
+* Three mutants survive that only keep a clock gate open or change a reset
+  value that no port shows, and a fourth is set aside by the sign-off
+  command's rule (run record "Mutants, scan shift and four-state runs").
+* Partial-load power has 4.4 points of margin against its 40% limit. The
+  dose unit's gate stays open through the whole partial run, because its
+  24-stage pipeline is never empty at one shot in four cycles.
+* The LEF's SIZE is the bounding box, so a chip placer sees the notch as
+  part of the block.
+* In OpenSTA the shift port delays of ``fec_shift.sdc`` drop out, because
+  their reference register sits behind a clock gate held open by
+  ``scan_en``.

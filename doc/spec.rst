@@ -33,6 +33,11 @@ describes how the block meets that contract. A bit-exact reference model of
 the arithmetic comes with the design, and the testbench checks every output
 against it.
 
+The RTL and the outline are frozen, and the whole sign-off run on commit
+2c45bf5, rebuilt from an empty build folder, ended in SIGNOFF PASS (run
+record "Sign-off of the frozen design"). The measured figures are collected
+in `Sizes and margins`_.
+
 Data flow and units
 -------------------
 
@@ -441,27 +446,30 @@ closed except during reset.
 
 Power is measured at TT on three testbench runs and counts standard cells
 only. It is taken after the first map, so reset and start-up are left out.
-The figures below come from the first routed 12-lane netlist, with wires
-estimated from the placement, because no extracted parasitics exist yet.
+The figures below come from the final netlist with the TT parasitics that
+the sign-off run extracted (run record "Sign-off of the frozen design").
 
 =============  ==============================================  ======================  =======================
 Workload       Stimulus                                        Target                  Measured
 =============  ==============================================  ======================  =======================
-Full load      Workload run                                    Reference               31.95 mW
-Partial load   Partial run, one shot every four cycles and     At most 40% of full     11.42 mW, 35.7% of full
+Full load      Workload run                                    Reference               31.32 mW
+Partial load   Partial run, one shot every four cycles and     At most 40% of full     11.14 mW, 35.6% of full
                one tile every four map periods
-Idle           Idle run, no records and ``out_ready`` high     At most 15% of full     0.687 mW, 2.1% of full
+Idle           Idle run, no records and ``out_ready`` high     At most 15% of full     0.653 mW, 2.1% of full
 =============  ==============================================  ======================  =======================
 
 Idle power is mostly the clock tree above the unit gates, which runs freely.
 The dose unit's gate stays open through the whole partial run, because at
-one shot in four cycles its 24-stage pipeline is never empty.
+one shot in four cycles its 24-stage pipeline is never empty, so partial
+load keeps only 4.4 points of margin. With the SRAMs the workload run takes
+65.2 mW at TT (sign-off). The SRAMs' share of that comes from their typical
+views and is an estimate.
 
 LVT is the base flavour, for the flops and the clock tree. SLVT is kept to
 the paths that need it and must stay at or below 35% of cells. RVT may replace
 LVT off the critical paths to cut leakage. SLVT is 4.9% of the cells after
-synthesis (commit 472fe64) and 3.2% of the 59,210 cells of the first routed
-netlist.
+synthesis (commit 472fe64) and 3.2% of the 59,257 cells of the final
+netlist (run record "Sign-off of the frozen design").
 
 Floorplan
 ---------
@@ -473,11 +481,20 @@ short-range correction block takes the upper-right notch, 0.4 W wide and
 stands 1.08 um inside the die on every edge. Its size is derived in
 `Outline and utilization`_.
 
-The outline is not frozen yet. It is sized again from each synthesized
-netlist until the RTL is frozen, and from then on it is fixed and never
-grows. The figures in this section are those of the first placement at 12
-lanes (commit 02baec6 flow), with W = 254.34 um, H = 169.56 um and the
-notch's inner corner at (152.60, 93.15).
+The outline was sized from each synthesized netlist until the RTL was
+frozen, and it was frozen with the RTL in commit ae08f93 ("Freeze the
+outline at 254.34 x 169.56 um with the RTL").
+
+==================  =================================================
+Figure              Frozen value
+==================  =================================================
+Bounding box        254.34 x 169.56 um, 43,125.9 um2
+Notch               101.74 x 76.41 um, inner corner at (152.60, 93.15)
+L-shaped core       34,441.3 um2
+==================  =================================================
+
+From the freeze on, the outline never grows, and an RTL change needs a
+reason from a report, a review or a failing test.
 
 Data flows from the notch edge, through the inner corner, to the bottom edge.
 The regions are as follows.
@@ -511,12 +528,12 @@ arm's 93.15 um, which leaves its 5 um halo below the notch line. This needs
 The partial-sum words travel the length of the lower arm and turn the corner
 into the lanes, with a register stage at each end.
 
-The two map SRAMs stand against the notch's lower edge as a facing pair
-(MY, then R0) with a channel of 14.50 um between them, and the row-pass
-SRAM's channel of 12 um lies between the second map SRAM and the row-pass
-SRAM. The lower arm has no room for a third channel, so the shot queue's register file stands in R0 just left of
-the inner corner, back to back with the first map SRAM, with its pins facing
-the lanes and ingress.
+The two map SRAMs stand against the notch's lower edge as a facing pair (MY,
+then R0) with a channel of 14.50 um between them, and the row-pass SRAM's
+channel of 12 um lies between the second map SRAM and the row-pass SRAM. The
+lower arm has no room for a third channel, so the shot queue's register file
+stands in R0 just left of the inner corner, back to back with the first map
+SRAM, with its pins facing the lanes and ingress.
 
 Every macro stands upright (R0 or MY), so that its pins face the logic, and
 none is rotated by 90 degrees. Each keeps a 5 um halo and sits on the
@@ -538,8 +555,9 @@ pins. The macros' obstructions cover M1 to M4, so M5 to M7 route over them.
 For IR analysis the block is fed where the chip's M8 straps cross its M7
 straps, with the chip's pitch taken as 40 um for each rail. The macros count
 2.0 mW per 256x128, 1.2 mW per 256x64 and 1.0 mW for the register file,
-13.4 mW in all. Static IR drop must stay at or below 3% of the supply on each
-rail.
+13.4 mW in all. Static IR drop must stay at or below 3% of the supply on
+each rail. Sign-off measures 1.09% on VDD and 0.93% on VSS (run record
+"Sign-off of the frozen design").
 
 Test and scan
 -------------
@@ -559,8 +577,13 @@ Sizes and margins
 -----------------
 
 The estimates below were made before the first synthesis. Each measured
-figure names the run or commit it comes from. Figures of the routed layout
-(clock tree, hold, IR drop and routed slack) are not yet measured.
+figure names the run or commit it comes from. The figures of the routed
+layout come from the sign-off of commit 2c45bf5 (run record "Sign-off of the
+frozen design"), and the project's own checks on its final netlist.
+
+The RTL and the outline were frozen together in commit ae08f93. After the
+freeze the outline never grows, and an RTL change needs a reason from a
+report, a review or a failing test.
 
 Lane count
 ~~~~~~~~~~
@@ -640,9 +663,9 @@ Placed timing
 ~~~~~~~~~~~~~
 
 Placed timing at SS, with scan flops, clock gates, variation and uncertainty
-in, must show a worst setup slack no worse than -47 ps (5% of the period)
-before the RTL is frozen. The first placement at 12 lanes (commit 02baec6
-flow) meets this with ideal clocks, estimated parasitics, 5% derates and
+in, had to show a worst setup slack no worse than -47 ps (5% of the period)
+before the RTL was frozen. The first placement at 12 lanes (commit 02baec6
+flow) met this with ideal clocks, estimated parasitics, 5% derates and
 30 ps of uncertainty.
 
 ==========================  ==========================================
@@ -652,13 +675,40 @@ Worst setup slack           +59.9 ps
 Total negative slack        0
 Worst path                  ``u_conv.g_group[0].u_lane_group.product_first_q``
                             to ``g_lane[1].u_lane.accumulator_q[35]``
-Clock tree, skew            Not yet measured
-Hold at SS and FF           Not yet measured
-Routed setup slack          Not yet measured
 ==========================  ==========================================
 
 The worst path is the accumulate loop of a lane. It starts at the clear
 select, runs through its fan-out buffers and ends after the 36-bit add.
+
+Routed timing and layout
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The routed figures below are those of the sign-off of commit 2c45bf5
+(run record "Sign-off of the frozen design"), with extracted parasitics.
+
+=============================================  ===============  ==========================
+Figure                                         Limit            Sign-off
+=============================================  ===============  ==========================
+Setup, func, SS                                At least 0       +29.0 ps
+Hold, func and shift, FF                       At least 0       +3.8 ps
+Hold, func and shift, SS                       At least 0       +9.8 ps
+Setup, shift, SS                               At least 0       +5,552 ps
+Clock latency, SS and FF                                        353 ps and 209 ps
+Clock skew, SS                                                  38 ps
+Port registers from the mean clock arrival     47 ps            16 ps
+Clock-pin slew, TT                             60 ps            42 ps
+Global-route overflow and router markers       0                0 and 0
+DRC in the judged rules                        0                0
+LVS                                            Clean            Clean
+Static IR drop, VDD and VSS                    3%               1.09% and 0.93%
+Placed cells, without fill and taps                             59,257
+Standard-cell area                                              10,768 um2
+Wire length                                                     458,110 um
+Hold buffers                                                    3,743
+=============================================  ===============  ==========================
+
+Of the 3,743 hold buffers 495 sit at SRAM inputs and 2,548 on scan inputs
+(see `Scan chains`_).
 
 SRAM timing
 ~~~~~~~~~~~
@@ -671,7 +721,9 @@ while an LVT flop gives only about 30 to 45 ps of clock-to-output at FF
 under light loads, so every input needs a hold buffer. The inputs are
 5 x 138 on the 256x128 macros, 2 x 74 on the 256x64 macros and 144 on the
 register file, 982 in all, and the outline counts one hold buffer for each.
-Every figure here rests on the SRAMs' typical view, so it is an estimate.
+In the routed block 495 hold buffers sit at SRAM inputs (sign-off of commit
+2c45bf5). Every figure here rests on the SRAMs' typical view, so it is an
+estimate.
 
 Outline and utilization
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -691,36 +743,47 @@ first placement at 12 lanes (commit 02baec6 flow) the cells take
 must be 18,596.3 / 0.54 = 34,438 um2. That gives H = 169.52 um, which is
 rounded up to two rows, 169.56 um.
 
-The cell and flop counts below are those of the synthesized netlist
-(commit 472fe64), and the other measured figures those of the first
-placement at 12 lanes (commit 02baec6 flow).
+In the table below the sizing column gives the cell and flop counts of the
+synthesized netlist (commit 472fe64) and the other figures of the first
+placement at 12 lanes (commit 02baec6 flow). The last column gives the
+frozen design as signed off on commit 2c45bf5 (run record "Sign-off of the
+frozen design").
 
-===============================  ===============  ==================
-Figure                           Estimate         Measured
-===============================  ===============  ==================
-Standard cells                   about 50,000     50,449
-Flops                            about 12,500     15,473
-Standard-cell area               8,600 um2        9,816.9 um2
-Hold buffers                     about 1,000      982, 71.6 um2
-Macro area                       8,708 um2        8,707.8 um2
-Core area                        32,280 um2       34,441.3 um2
-H x W                            162 x 243 um     169.56 x 254.34 um
-Notch                            97 x 73 um       101.74 x 76.41 um
-Utilization by the sizing rule   54%              54.0%
-===============================  ===============  ==================
+===============================  ===============  ==================  ==================
+Figure                           Estimate         Sizing              Frozen design
+===============================  ===============  ==================  ==================
+Standard cells                   about 50,000     50,449              59,257
+Flops                            about 12,500     15,473              15,473
+Standard-cell area               8,600 um2        9,816.9 um2         10,768 um2
+Hold buffers                     about 1,000      982, 71.6 um2       3,743
+Macro area                       8,708 um2        8,707.8 um2         8,707.8 um2
+Core area                        32,280 um2       34,441.3 um2        34,441.3 um2
+H x W                            162 x 243 um     169.56 x 254.34 um  169.56 x 254.34 um
+Notch                            97 x 73 um       101.74 x 76.41 um   101.74 x 76.41 um
+Utilization over the L           54%              54.0%               55.3%
+===============================  ===============  ==================  ==================
 
-The standard-cell area counts every flop at scan-flop area, and the hold
-buffers are counted apart. Utilization of the placed cells at 12 lanes has
-not been recorded yet.
+In the sizing column the standard-cell area counts every flop at scan-flop
+area, and the hold buffers are counted apart. The frozen design's cells are
+the placed cells without fill and taps, with the clock tree and the hold
+buffers. Its utilization is that of the placed design, from the floorplan
+check.
 
 Scan chains
 ~~~~~~~~~~~
 
 Each chain holds a twelfth of the flops. At 12 lanes the 15,473 flops make
-chains of 1,289 or 1,290 flops (commit 02baec6 flow), so shifting one
-pattern in takes 1,290 cycles, or 12.9 us at 100 MHz. The scan flops (SDFH)
-have only an inverted output, which drives the next flop's scan input, so a
-chain of odd length returns its pattern inverted at ``scan_out``.
+chains of 1,289 or 1,290 flops (commit 02baec6 flow, and the same in the
+final netlist), so shifting one pattern in takes 1,290 cycles, or 12.9 us at
+100 MHz. The scan flops (SDFH) have only an inverted output, which drives the
+next flop's scan input, so a chain of odd length returns its pattern
+inverted at ``scan_out``.
+
+The chains are stitched by location after the first global placement, before
+the clock tree exists. Consecutive flops of a chain then often sit on
+different gate branches, and 2,548 of the routed block's 3,743 hold buffers
+sit on scan inputs (run record "Sign-off of the frozen design"). A restitch
+after the clock tree is open (see `Known limits`_).
 
 Flops behind gates
 ~~~~~~~~~~~~~~~~~~
@@ -732,8 +795,8 @@ would put about 94% of an estimated 12,500 flops behind gates. Synthesis,
 however, also infers gates below
 the free clock for the registers that load under an enable, such as the
 skid buffers and the status FIFO. The measured share is 99.8% at 12 lanes
-(run record "Trial synthesis and the lane count") and 99.8% on the first
-routed netlist.
+(run record "Trial synthesis and the lane count") and 99.8% on the final
+netlist (run record "Sign-off of the frozen design").
 
 Verification plan
 -----------------
@@ -811,3 +874,28 @@ Equivalence                    The last netlist of the flow proved equal to the 
 =============================  ===================================================================
 
 Timing, power, IR drop and the layout checks are covered by sign-off.
+
+On the final netlist of the sign-off run the scan shift simulation passes
+through all 12 chains, and the four-state simulation passes with no unknown
+``in_ready``, ``out_valid`` or ``out_kind`` after reset (run record
+"Sign-off of the frozen design").
+
+Known limits
+------------
+
+* The SRAMs have a typical timing view only, so every figure on a path
+  through them, and their power, is an estimate.
+* At 12 lanes a map takes 4,369 cycles. That meets the goal scaled to 16
+  lanes (3,277 against 3,600) but not 3,600 cycles in absolute terms.
+* The chains are stitched before the clock tree, which costs about 2,500
+  hold buffers on scan inputs. A restitch after the tree was tried (run
+  record "Scan restitch after the clock tree"). It saved 2,269 hold buffers,
+  but it tied ``scan_out`` straight to functional flop outputs and failed
+  sign-off's structure, electrical and equivalence checks, so it was taken
+  out.
+* Three mutants survive that only keep a clock gate open or change a reset
+  value that no port shows, and a fourth is set aside by the sign-off
+  command's rule (run record "Mutants, scan shift and four-state runs").
+* Partial-load power has 4.4 points of margin against its 40% limit. The
+  dose unit's gate stays open through the whole partial run, because its
+  24-stage pipeline is never empty at one shot in four cycles.

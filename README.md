@@ -55,22 +55,34 @@ estimate.
 
 The RTL is frozen, and so is the outline: a bounding box of 254.34 x
 169.56 um (43,125.9 um2) with a notch of 101.74 x 76.41 um, an L-shaped core
-of 34,441.3 um2 (commit of the freeze: see `git log flow/settings.tcl`).
+of 34,441.3 um2 (commit ae08f93). After the freeze the outline never grows,
+and an RTL change needs a reason from a report, a review or a failing test.
 
-Closed: the whole sign-off (SIGNOFF PASS), function, coverage and mutants, equivalence of the synthesized,
-placed and final netlists with the RTL, setup and hold in both modes at SS
-and FF, clock, port, slew and capacitance checks, placement, routing, DRC,
-LVS, grid and IR drop, and every project target above.
+Closed: the whole sign-off (SIGNOFF PASS), with function, coverage and
+mutants, equivalence of the synthesized, placed and final netlists with the
+RTL, setup and hold in both modes at SS and FF, clock, port, slew and
+capacitance checks, placement, routing, DRC, LVS, grid and IR drop, and
+every project target above.
 
 Open:
 
-- Hand-off views (LEF, Liberty at SS and FF, SPEF, stand-alone SDC) are not
-  built yet.
+- The hand-off views (`make views`: netlist, LEF, Liberty at SS and FF,
+  SPEF, stand-alone SDC per mode) are built and read back, but the LEF's
+  SIZE is the bounding box, since the kit's technology LEF has no OVERLAP
+  layer, and the shift SDC's reference register sits behind a clock gate,
+  which OpenSTA cannot time through with the test enable held at 1
+  (`doc/integration.rst`).
 - The scan chains are stitched by location before the clock tree, so 2,548 of
-  the 3,743 hold buffers sit on scan inputs. Restitching in tree order would
-  remove most of them.
-- Four mutants survive that only keep a clock gate open or change a
-  reset value that no port can show (`runs/003-mutants-and-gate-level.rst`).
+  the 3,743 hold buffers sit on scan inputs. A restitch after the tree saved
+  2,269 of them but failed sign-off's structure, electrical and equivalence
+  checks, and was taken out (`runs/006-scan-restitch.rst`).
+- Partial-load power has 4.4 points of margin, because the dose unit's
+  clock gate stays open through the whole partial run.
+- Three mutants survive (24, 28 and 110) that only keep a clock gate open or
+  change a reset value that no port can show, and a fourth (102) is set
+  aside by the sign-off command's rule (`runs/003-mutants-and-gate-level.rst`).
+- The SRAMs have a typical timing view only, so paths through them and their
+  power are estimates.
 - At 12 lanes a map takes 4,369 cycles, which meets the goal scaled to 16
   lanes but not 3,600 cycles in absolute terms. The specification accepts 12
   to 18 lanes.
