@@ -13,8 +13,11 @@ No.  Record                                    Commit   Stage reached    WNS    
 3    003-mutants-and-gate-level                472fe64  placement        +59.9   0    n/a     n/a       n/a  n/a
 4    004-first-route-and-signoff               d504c20  sign-off         +29.0   0    +3.8    0         0    10,768
 5    005-signoff-pass                          2c45bf5  SIGNOFF PASS     +29.0   0    +3.8    0         0    10,768
+6    006-scan-restitch                         f7231ae  sign-off, FAIL   +22.3   0    +6.1    0         0    n/a
+7    007-signoff-with-views                    178569e  SIGNOFF PASS     +29.0   0    +3.8    0         0    10,768
 ===  ========================================  =======  ===============  ======  ===  ======  ========  ===  =======
 
-Run 3's slack is that of the placed 12-lane design (worst path from the
+Run 6's slack and hold are the flow's own figures, since its sign-off run
+was stopped after three failed checks. Run 3's slack is that of the placed 12-lane design (worst path from the
 lanes' ``product_first_q`` into the 36-bit accumulate loop), with ideal
 clocks and estimated parasitics.

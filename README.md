@@ -20,9 +20,10 @@ and the notch at the upper right.
 
 ## Targets and results
 
-The block is signed off: the whole sign-off run on commit 2c45bf5, rebuilt
-from an empty build folder, ended in SIGNOFF PASS (run record
-`runs/005-signoff-pass.rst`, figures in `runs/signoff.csv`). All figures
+The block is signed off: the whole sign-off run on commit 178569e, rebuilt
+from an empty build folder with the hand-off views, ended in SIGNOFF PASS
+(run record `runs/007-signoff-with-views.rst`, figures in
+`runs/signoff.csv`), as did run 5 on commit 2c45bf5 with the same netlist. All figures
 below come from that run and from the project's own checks on its final
 netlist, unless the row names another run.
 
