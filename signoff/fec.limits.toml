@@ -74,3 +74,9 @@ max = 3600
 [[goal]]
 figure = "bench_shot_rate_pct"
 min = 99
+
+# outline, frozen with the RTL: 254.34 x 169.56 um bounding box at 54% utilization
+
+[[goal]]
+figure = "die_area_um2"
+max = 43126
