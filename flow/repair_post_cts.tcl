@@ -5,7 +5,7 @@ source [file join [file dirname [info script]] settings.tcl]
 # Constraints against the tree
 # With the tree built, the port delays count from the mean clock arrival
 # at the registers, so the constraints are read again after the flag.
-read_scene_stage cts
+read_scene_stage scan_restitch
 set ::clock_tree_built 1
 define_scenes
 source $platform_dir/setRC.tcl

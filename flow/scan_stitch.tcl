@@ -8,11 +8,6 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-proc centre {object} {
-  set box [$object getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
 proc port_net {name} {
   global block
   set port [$block findBTerm $name]
@@ -20,17 +15,6 @@ proc port_net {name} {
   if {$net eq "NULL"} {
     set net [odb::dbNet_create $block $name]
     $port connect $net
-  }
-  return $net
-}
-
-proc output_net {inst pin} {
-  global block
-  set iterm [$inst findITerm $pin]
-  set net [$iterm getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block [$inst getName]_$pin]
-    $iterm connect $net
   }
   return $net
 }
@@ -91,26 +75,10 @@ for {set band 0} {$band < $scan_chain_count} {incr band} {
   set middle [expr {[llength $members] / 2}]
   set outward [lsort -integer -index 0 [lrange $members 0 [expr {$middle - 1}]]]
   set homeward [lsort -integer -decreasing -index 0 [lrange $members $middle end]]
-  set order [lmap item [concat $outward $homeward] {lindex $item 2}]
-
-  # A chain must not end on a flop of the reset synchronizer.
-  set last [expr {[llength $order] - 1}]
-  set end $last
-  while {$end > 0 && [string match $chain_end_exclude [[lindex $order $end] getName]]} {
-    incr end -1
-  }
-  set kept [lindex $order $end]
-  set order [lreplace $order $end $end [lindex $order $last]]
-  set order [lreplace $order $last $last $kept]
+  set order [move_chain_end [lmap item [concat $outward $homeward] {lindex $item 2}]]
 
   set chain [lindex $chains $band 1]
-  set previous [port_net scan_in\[$chain\]]
-  foreach inst $order {
-    set scan_input [$inst findITerm SI]
-    $scan_input disconnect
-    $scan_input connect $previous
-    set previous [output_net $inst QN]
-  }
+  set previous [stitch_chain [port_net scan_in\[$chain\]] $order]
   set scan_output [$block findBTerm scan_out\[$chain\]]
   set tied [$scan_output getNet]
   $scan_output disconnect

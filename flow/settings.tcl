@@ -104,6 +104,57 @@ set scan_enable_leaf {BUFx6f_ASAP7_75t_L 24}
 set scan_enable_trunk {BUFx12f_ASAP7_75t_L 12}
 set chain_end_exclude {u_reset*}
 
+# Restitching behind the tree
+# Flops of one leaf or branch stay together where they lie within reach of
+# each other, in um. A longer hop gets a buffer.
+set scan_leaf_reach 10.0
+set scan_branch_reach 20.0
+set scan_hop_limit 20.0
+set scan_hop_buffer BUFx2_ASAP7_75t_L
+
+# Stitching procedures
+proc centre {object} {
+  set box [$object getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc output_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] [$inst getName]_$pin]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# A chain must not end on a flop of the reset synchronizer: the last other
+# flop trades places with the last one.
+proc move_chain_end {order} {
+  global chain_end_exclude
+  set last [expr {[llength $order] - 1}]
+  set end $last
+  while {$end > 0 && [string match $chain_end_exclude [[lindex $order $end] getName]]} {
+    incr end -1
+  }
+  set kept [lindex $order $end]
+  set order [lreplace $order $end $end [lindex $order $last]]
+  return [lreplace $order $last $last $kept]
+}
+
+# Each flop's scan input takes the previous flop's output; returns the net
+# of the last output.
+proc stitch_chain {head order} {
+  set previous $head
+  foreach inst $order {
+    set scan_input [$inst findITerm SI]
+    $scan_input disconnect
+    $scan_input connect $previous
+    set previous [output_net $inst QN]
+  }
+  return $previous
+}
+
 # Placement
 # Clock gates and flops stay out of repairs, and so do the kit's narrowest
 # cells, which crowd the routing.
