@@ -171,6 +171,7 @@ while {[llength $loads] > $fanout} {
   incr level
 }
 puts "scan_en tree of $buffer_count buffers in $level levels, [llength $loads] at the port"
+protect_scan_enable
 
 global_connect
 

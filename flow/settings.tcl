@@ -52,10 +52,27 @@ proc read_libraries {} {
   }
 }
 
+# Repairs leave the scan_en tree as the stitch stage builds it: a setup
+# repair behind the clock tree was seen to strip its buffers.
+proc protect_scan_enable {} {
+  set buffers [get_cells -quiet scan_enable_tree_*]
+  if {[llength $buffers] == 0} {
+    error "no scan_en buffer tree to protect"
+  }
+  set_dont_touch $buffers
+  set_dont_touch [get_nets {scan_en scan_enable_tree_*}]
+  return [llength $buffers]
+}
+
+set stages_before_stitch {floorplan macros pins pdn scan_swap place_global}
+
 proc read_stage {name} {
-  global build_dir
+  global build_dir stages_before_stitch
   read_libraries
   read_db $build_dir/$name.odb
+  if {$name ni $stages_before_stitch} {
+    protect_scan_enable
+  }
 }
 
 proc write_stage {name} {
@@ -216,9 +233,12 @@ proc define_scenes {} {
 }
 
 proc read_scene_stage {name} {
-  global build_dir
+  global build_dir stages_before_stitch
   read_scene_libraries
   read_db $build_dir/$name.odb
+  if {$name ni $stages_before_stitch} {
+    protect_scan_enable
+  }
 }
 
 proc report_scenes {} {

@@ -19,6 +19,7 @@ set halo_target 5.0
 set tile_channel_target 12.0
 set chain_target 12
 set chain_spread 0.10
+set scan_enable_fanout_limit 24
 set layer_limit 7
 
 read_lef $tech_lef
@@ -393,6 +394,64 @@ set chain_ok [expr {[llength $chain_faults] == 0 && [llength $lengths] == $chain
                     $chained == $scan_flops && $scan_flops > 0 && $spread_ok}]
 verdict scan_chains $chain_ok [expr {[llength $chain_faults] ? [join $chain_faults {; }] :
   "$chain_target chains of [join $lengths {, }] flops, $chained of $scan_flops scan flops"}]
+
+# Shift enable tree
+# scan_en must reach the test input of every scan flop and clock gate
+# through buffers alone, with no net of the tree above the fan-out limit.
+set test_inputs 0
+foreach inst $cells {
+  set master [$inst getMaster]
+  if {[$master findMTerm SE] ne "NULL"} {
+    incr test_inputs
+  }
+}
+set enable_faults {}
+set reached 0
+set tree_buffers 0
+set widest 0
+set port [$block findBTerm scan_en]
+if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+  lappend enable_faults "scan_en unconnected"
+  set pending {}
+} else {
+  set pending [list [list [$port getNet] 0]]
+}
+set depth 0
+while {[llength $pending] > 0} {
+  set next {}
+  foreach item $pending {
+    lassign $item net level
+    set depth [expr {max($depth, $level)}]
+    set fanout 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      incr fanout
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "SE"} {
+        incr reached
+      } elseif {[regexp {^BUF} [[$inst getMaster] getName]]} {
+        incr tree_buffers
+        lappend next [list [[$inst findITerm Y] getNet] [expr {$level + 1}]]
+      } elseif {[llength $enable_faults] < 5} {
+        lappend enable_faults "[$net getName] drives [$inst getName]/$pin"
+      }
+    }
+    set widest [expr {max($widest, $fanout)}]
+    if {$fanout > $scan_enable_fanout_limit && [llength $enable_faults] < 5} {
+      lappend enable_faults "[$net getName] drives $fanout loads"
+    }
+  }
+  set pending $next
+}
+if {$reached != $test_inputs} {
+  lappend enable_faults "reaches $reached of $test_inputs test inputs"
+}
+verdict scan_enable_tree [expr {[llength $enable_faults] == 0 && $test_inputs > 0}] \
+  [expr {[llength $enable_faults] ? [join $enable_faults {; }] :
+    "$reached test inputs through $tree_buffers buffers in $depth levels, fan-out at most $widest (limit $scan_enable_fanout_limit)"}]
 
 set plain_flops 0
 foreach inst $cells {
