@@ -55,6 +55,18 @@ set centre_x [expr {$sum_x / (3.0 * $area) / $dbu}]
 set centre_y [expr {$sum_y / (3.0 * $area) / $dbu}]
 puts [format "centre of the L at (%.2f, %.2f)" $centre_x $centre_y]
 
+# Clock gates in SLVT
+lassign $clock_gate_masters slow_gate fast_gate
+set fast_gate_master [$db findMaster $fast_gate]
+set swapped 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $slow_gate} {
+    $inst swapMaster $fast_gate_master
+    incr swapped
+  }
+}
+puts "$swapped clock gates swapped to $fast_gate"
+
 # Unit gates
 # Each unit's own gate and the convolver's lane gates, found by name. The
 # other gates were inferred by synthesis for register enables.
@@ -100,10 +112,11 @@ foreach gate $unit_gates {
   incr index
 }
 
-# Root and trunk
-# The root buffer takes every load of the port's net, and a trunk buffer
-# halfway to the left edge drives it. The tree builder adds a driver at the
-# port. Nets and cells get names of their own, which a netlist can't share.
+# Root
+# The root buffer takes every load of the port's net, and the tree builder
+# adds a driver at the port. A trunk buffer halfway between them cost 15 ps
+# of insertion delay and gained nothing. Nets and cells get names of their
+# own, which a netlist can't share.
 set clock_port [$block findBTerm core_clk]
 set port_net [$clock_port getNet]
 set root [odb::dbInst_create $block [$db findMaster $clock_root_master] clock_root]
@@ -114,23 +127,14 @@ foreach iterm [$port_net getITerms] {
   $iterm connect $root_net
 }
 [$root findITerm Y] connect $root_net
+[$root findITerm A] connect $port_net
 put_centre $root $centre_x $centre_y
-
-set trunk [odb::dbInst_create $block [$db findMaster $clock_root_master] clock_trunk]
-set trunk_net [odb::dbNet_create $block core_clk_trunk]
-$trunk_net setSigType CLOCK
-[$trunk findITerm A] connect $port_net
-[$trunk findITerm Y] connect $trunk_net
-[$root findITerm A] connect $trunk_net
-set port_box [$clock_port getBBox]
-set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2.0 / $dbu}]
-put_centre $trunk [expr {$centre_x / 2.0}] [expr {($port_y + $centre_y) / 2.0}]
 
 # The tree builder would move the unit gates out to their registers, where
 # the buffers above them toggle while the gates are closed. Held in place,
 # they take their clock from the first buffers below the root.
 global_connect
-set_dont_touch [get_cells {clock_root clock_trunk}]
+set_dont_touch [get_cells clock_root]
 set_dont_touch $unit_gates
 detailed_placement
 

@@ -254,14 +254,18 @@ proc report_scenes {} {
 # The root buffer stands at the centre of the L. The unit gates and their
 # enable flops stand around it, so that the gates sit high in the tree.
 # The tree builder starts each gate's subtree with clock_gate_buffer.
-set clock_root_master BUFx24_ASAP7_75t_L
-set clock_gate_buffer BUFx12f_ASAP7_75t_L
-set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+# Tree cells and clock gates are SLVT: in LVT the mean insertion delay was
+# 399 ps at SS after the tree, 333 ps in SLVT without the trunk buffer, with
+# a third fewer tree buffers, for about 0.13 mW more leakage at TT.
+set clock_root_master BUFx24_ASAP7_75t_SL
+set clock_gate_buffer BUFx12f_ASAP7_75t_SL
+set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
 set clock_wire_layer M5
 set clock_routing_layers M4-M7
 set clock_max_skew 40
 set clock_max_slew 60
-set unit_gate_master ICGx1_ASAP7_75t_L
+set clock_gate_masters {ICGx1_ASAP7_75t_L ICGx1_ASAP7_75t_SL}
+set unit_gate_master ICGx1_ASAP7_75t_SL
 set unit_gate_pitch {3.0 2.16}
 
 # Repair after the tree
