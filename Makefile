@@ -68,7 +68,17 @@ own-checks: final
 	$(MAKE) --no-print-directory cell-shares NETLIST=$(FINAL_NETLIST) || status=1; \
 	$(MAKE) --no-print-directory power NETLIST=$(FINAL_NETLIST) SPEF=$(wildcard $(SIGNOFF_OUT)/parasitics/TT.spef) || status=1; \
 	$(MAKE) --no-print-directory check_floorplan || status=1; \
+	$(MAKE) --no-print-directory layout-reports || status=1; \
 	exit $$status
+
+# Hold buffers and clock insertion delay of the final layout, as reports
+.PHONY: layout-reports
+layout-reports: final
+	$(PYTHON) scripts/hold_buffers.py $(FINAL_NETLIST) | tee $(LAYOUT_DIR)/reports/hold_buffers.txt
+	test -r $(SIGNOFF_OUT)/parasitics/SS.spef || { echo "layout-reports: no SS parasitics from sign-off"; exit 1; }
+	SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef $(OPENROAD) -no_init -exit scripts/clock_latency.tcl \
+	  > $(LAYOUT_LOGS)/clock_latency.log 2>&1 || { tail -n 20 $(LAYOUT_LOGS)/clock_latency.log; exit 1; }
+	head -n 12 $(LAYOUT_DIR)/reports/clock_latency.txt
 
 # Small picture of the routed block for the README
 doc/layout.png: flow/picture.tcl $(LAYOUT_DIR)/final.def
