@@ -13,12 +13,23 @@ PLACED_NETLIST := build/layout/place_detail.v
 KIT_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 RTL_FILES := $(filter %.sv %.svh %.v,$(shell cat rtl/files.f 2>/dev/null))
 
+# Sources count by content, not by date: each counts through a checksum in
+# the build folder that is rewritten only when the source changes, so a new
+# checkout over a kept build folder redoes only the stages whose inputs
+# differ.
+SUMS_DIR := build/sums
+content = $(patsubst %,$(SUMS_DIR)/%.md5,$(1))
+
+$(SUMS_DIR)/%.md5: % FORCE
+	@mkdir -p $(@D)
+	@md5sum $< | cmp -s - $@ 2>/dev/null || md5sum $< > $@
+
 .PHONY: synth synth-lanes sdc-check eq-synth eq-place
 
 # Synthesis
 synth: $(SYNTH_DIR)/fec.v
 
-$(SYNTH_DIR)/fec.v: tools/synth.tcl tools/cell_counts.py rtl/files.f $(RTL_FILES) constraints/fec_func.sdc
+$(SYNTH_DIR)/fec.v: $(call content,tools/synth.tcl tools/cell_counts.py rtl/files.f $(RTL_FILES) constraints/fec_func.sdc)
 	mkdir -p $(SYNTH_DIR)
 	$(GATESYN) tools/synth.tcl out=$(SYNTH_DIR) $(if $(LANES),lanes=$(LANES)) > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
