@@ -21,8 +21,6 @@ read_spef $::env(SPEF)
 set ::clock_tree_built 1
 read_sdc $project_dir/constraints/fec_func.sdc
 
-set block [ord::get_db_block]
-
 proc rise_arrival {pin} {
   set value [get_property $pin arrival_max_rise]
   if {$value eq "" || $value eq "INF" || $value eq "-INF"} {
@@ -31,13 +29,32 @@ proc rise_arrival {pin} {
   return $value
 }
 
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
+# Clock path into a pin, from the port down: one item for each cell,
+# {name master input_pin output_pin fanout}. Paths are kept by net.
+set paths [dict create]
+
+proc clock_path {pin} {
+  global paths
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} {
+    return {}
   }
-  return ""
+  set key [get_full_name $net]
+  if {[dict exists $paths $key]} {
+    return [dict get $paths $key]
+  }
+  set path {}
+  set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+  if {[llength $driver] == 1} {
+    set cell [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
+    set input_name [expr {[string match ICG* $master] ? "CLK" : "A"}]
+    set input [get_pins -of_objects $cell -filter "lib_pin_name==$input_name"]
+    set fanout [llength [get_pins -quiet -of_objects $net -filter "direction==input"]]
+    set path [concat [clock_path $input] [list [list [get_full_name $cell] $master $input $driver $fanout]]]
+  }
+  dict set paths $key $path
+  return $path
 }
 
 proc stage_kind {name master} {
@@ -53,72 +70,67 @@ proc stage_kind {name master} {
   if {[string match ICG* $master]} {
     return "enable gate"
   }
-  if {[string match *core_clk* $name]} {
-    return "port buffer"
-  }
   return buffer
 }
 
-# Clock path of a register, from the port down
-proc clock_path {flop} {
-  set stages {}
-  set iterm [$flop findITerm CLK]
-  while {1} {
-    set net [$iterm getNet]
-    set driver [driver_of $net]
-    if {$driver eq ""} {
-      break
-    }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    set input [expr {[string match ICG* $master] ? "CLK" : "A"}]
-    set input_iterm [$inst findITerm $input]
-    set stages [linsert $stages 0 [list $inst $master $input_iterm $driver [llength [$net getITerms]]]]
-    set iterm $input_iterm
-  }
-  return $stages
-}
+# A register's path in segments: port to root, root to its unit gate (or
+# the rest on the free clock), the unit gate's subtree down to the enable
+# gate, and the enable gate's own subtree.
+proc describe_path {channel clock_pin} {
+  set total [rise_arrival $clock_pin]
+  set path [clock_path $clock_pin]
+  set kinds [lmap stage $path {stage_kind [lindex $stage 0] [lindex $stage 1]}]
+  set gated [expr {"unit gate" in $kinds}]
 
-proc describe_path {channel flop} {
-  set total [rise_arrival [get_pins [[$flop findITerm CLK] getName]]]
   puts $channel [format "%-44s %-22s %6s %7s %7s %7s" stage cell fanout wire cell arrival]
+  set segment "port to root"
   set previous 0.0
   set sums [dict create]
   set levels [dict create]
-  foreach stage [clock_path $flop] {
-    lassign $stage inst master input_iterm output_iterm fanout
-    set name [$inst getName]
-    set at_input [rise_arrival [get_pins [$input_iterm getName]]]
-    set at_output [rise_arrival [get_pins [$output_iterm getName]]]
-    set kind [stage_kind $name $master]
-    dict incr levels $kind
-    if {![dict exists $sums $kind]} {
-      dict set sums $kind 0.0
+  set order {}
+  foreach stage $path kind $kinds {
+    lassign $stage name master input_pin output_pin fanout
+    set at_input [rise_arrival $input_pin]
+    set at_output [rise_arrival $output_pin]
+    if {![dict exists $sums $segment]} {
+      dict set sums $segment 0.0
+      dict set levels $segment 0
+      lappend order $segment
     }
-    dict set sums $kind [expr {[dict get $sums $kind] + $at_output - $previous}]
+    dict set sums $segment [expr {[dict get $sums $segment] + $at_output - $previous}]
+    dict incr levels $segment
     puts $channel [format "%-44s %-22s %6d %7.1f %7.1f %7.1f" [string range $name 0 43] \
-      [string map {_ASAP7_75t ""} $master] [expr {$fanout - 1}] [expr {$at_input - $previous}] \
+      [string map {_ASAP7_75t ""} $master] $fanout [expr {$at_input - $previous}] \
       [expr {$at_output - $at_input}] $at_output]
     set previous $at_output
+    switch -- $kind {
+      root {
+        set segment [expr {$gated ? "root to unit gate" : "root to register, free clock"}]
+      }
+      "unit gate" {
+        set segment "unit gate subtree"
+      }
+      "enable gate" {
+        set segment "enable gate subtree"
+      }
+    }
   }
-  dict set sums "last wire" [expr {$total - $previous}]
-  puts $channel [format "%-44s %-22s %6s %7.1f %7s %7.1f" [$flop getName] register "" \
+  puts $channel [format "%-44s %-22s %6s %7.1f %7s %7.1f" [get_full_name [get_cells -of_objects $clock_pin]] register "" \
     [expr {$total - $previous}] "" $total]
-  puts $channel "by kind (cell and the wire into it, ps; levels):"
-  dict for {kind value} $sums {
-    set level_count [expr {[dict exists $levels $kind] ? [dict get $levels $kind] : ""}]
-    puts $channel [format "  %-12s %7.1f  %s" $kind $value $level_count]
+  puts $channel "by segment, each with the wire into its cells (ps, cells):"
+  foreach segment $order {
+    puts $channel [format "  %-30s %7.1f  %2d" $segment [dict get $sums $segment] [dict get $levels $segment]]
   }
+  puts $channel [format "  %-30s %7.1f" "wire to the register" [expr {$total - $previous}]]
 }
 
 # Latency of every register
 set arrivals {}
 foreach pin [all_registers -clock_pins] {
-  set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
-  if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
+  if {[string match fake* [get_property [get_cells -of_objects $pin] ref_name]]} {
     continue
   }
-  lappend arrivals [list [rise_arrival $pin] $inst]
+  lappend arrivals [list [rise_arrival $pin] $pin]
 }
 set arrivals [lsort -real -index 0 $arrivals]
 set count [llength $arrivals]
@@ -135,11 +147,11 @@ set deepest [lindex $arrivals end]
 # Unit gates: registers under each, their latency and depth
 set under [dict create]
 foreach item $arrivals {
-  lassign $item arrival flop
+  lassign $item arrival clock_pin
   set gate other
   set depth 0
-  foreach stage [clock_path $flop] {
-    set name [[lindex $stage 0] getName]
+  foreach stage [clock_path $clock_pin] {
+    set name [lindex $stage 0]
     if {[stage_kind $name [lindex $stage 1]] eq "unit gate"} {
       set gate $name
       set depth 0
