@@ -178,13 +178,36 @@ if {$corner eq "" && $mode eq ""} {
     }
   }
 
-  set lines [list "# Abstract of the FEC block, written by flow/views.tcl from the routed database"]
+  # Technology supplement
+  # The kit's technology LEF has no OVERLAP layer, so the layer that
+  # carries the L comes in a file of its own beside the abstract.
+  set overlap_layer OVERLAP
+  write_file $views_dir/fec_tech.lef [join [list \
+    "# OVERLAP layer of the FEC block's abstract, written by flow/views.tcl" \
+    "VERSION 5.8 ;" \
+    "BUSBITCHARS \"\[\]\" ;" \
+    "DIVIDERCHAR \"/\" ;" \
+    "" \
+    "LAYER $overlap_layer" \
+    "  TYPE OVERLAP ;" \
+    "END $overlap_layer" \
+    "" \
+    "END LIBRARY" \
+    ""] \n]
+
+  set lines [list "# Abstract of the FEC block, written by flow/views.tcl from the routed database." \
+    "# The layer $overlap_layer is defined in fec_tech.lef."]
   foreach line [lrange $abstract_lines 0 [expr {$obstruction_start - 1}]] {
     if {![string match "#*" $line]} {
       lappend lines $line
     }
   }
-  lappend lines "  OBS"
+
+  # The L itself, as the union of the OVERLAP rectangles
+  lappend lines "  OBS" "    LAYER $overlap_layer ;"
+  foreach rectangle $outline {
+    lappend lines "      RECT [join [lmap value $rectangle {microns $value}]] ;"
+  }
   foreach layer {M1 M2 M3 M4 M5 M6 M7} {
     set rectangles $outline
     if {[dict exists $holes $layer]} {
