@@ -1,13 +1,14 @@
 # Hand-off views of the routed block. Each set of views is one run of
 # flow/views.tcl in the router, in a session of its own: the netlist,
-# abstract and parasitics first, then the constraints of each mode and the
-# timing model of each corner, which read those parasitics.
+# abstract with its technology supplement and parasitics first, then the
+# constraints of each mode and the timing model of each corner, which read
+# those parasitics.
 
 OPENROAD ?= openroad
 VIEWS_DIR := build/views
 VIEWS_LOGS := $(VIEWS_DIR)/logs
 VIEWS_SCRIPT := flow/views.tcl
-VIEW_FILES := $(addprefix $(VIEWS_DIR)/,fec.v fec.lef fec_SS.spef fec_FF.spef \
+VIEW_FILES := $(addprefix $(VIEWS_DIR)/,fec.v fec.lef fec_tech.lef fec_SS.spef fec_FF.spef \
   fec_func.sdc fec_shift.sdc fec_SS.lib fec_FF.lib)
 
 # A run fails on a script error, and on a constraint that matches nothing.
@@ -17,7 +18,7 @@ define views_run
 	@! grep -E "STA-0(3[0-9][0-9]|4[67][0-9]).* (not found|does nothing)" $(VIEWS_LOGS)/$(1).log
 endef
 
-$(VIEWS_DIR)/fec.v $(VIEWS_DIR)/fec.lef $(VIEWS_DIR)/fec_SS.spef $(VIEWS_DIR)/fec_FF.spef &: \
+$(VIEWS_DIR)/fec.v $(VIEWS_DIR)/fec.lef $(VIEWS_DIR)/fec_tech.lef $(VIEWS_DIR)/fec_SS.spef $(VIEWS_DIR)/fec_FF.spef &: \
     $(VIEWS_SCRIPT) $(LAYOUT_SETTINGS) $(LAYOUT_DIR)/final.odb
 	$(call views_run,layout,)
 
