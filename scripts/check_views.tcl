@@ -65,9 +65,115 @@ proc distance_to_outline {box edges} {
   return $nearest
 }
 
+proc read_text {name} {
+  set handle [open $name]
+  set text [read $handle]
+  close $handle
+  return $text
+}
+
+# Whether the point lies inside the rectilinear polygon {x y x y ...}
+proc inside_polygon {x y points} {
+  set crossings 0
+  foreach {xa ya} $points {xb yb} [concat [lrange $points 2 end] [lrange $points 0 1]] {
+    if {$xa == $xb && $xa > $x && min($ya, $yb) < $y && $y < max($ya, $yb)} {
+      incr crossings
+    }
+  }
+  return [expr {$crossings % 2}]
+}
+
+# The pieces of the grid through every corner where the rectangles and the
+# polygon disagree, each as its centre and whether it lies in the polygon
+proc outline_mismatches {rectangles points} {
+  set xs [lmap {x y} $points {set x}]
+  set ys [lmap {x y} $points {set y}]
+  foreach rectangle $rectangles {
+    lassign $rectangle x0 y0 x1 y1
+    lappend xs $x0 $x1
+    lappend ys $y0 $y1
+  }
+  set xs [lsort -integer -unique $xs]
+  set ys [lsort -integer -unique $ys]
+  set mismatches {}
+  foreach xa [lrange $xs 0 end-1] xb [lrange $xs 1 end] {
+    foreach ya [lrange $ys 0 end-1] yb [lrange $ys 1 end] {
+      set x [expr {($xa + $xb) / 2.0}]
+      set y [expr {($ya + $yb) / 2.0}]
+      set covered 0
+      foreach rectangle $rectangles {
+        lassign $rectangle x0 y0 x1 y1
+        if {$x0 < $x && $x < $x1 && $y0 < $y && $y < $y1} {
+          set covered 1
+          break
+        }
+      }
+      set inside [inside_polygon $x $y $points]
+      if {$covered != $inside} {
+        lappend mismatches [list $x $y $inside]
+      }
+    }
+  }
+  return $mismatches
+}
+
+# Technology
+# OpenROAD reads no second technology LEF into a loaded technology, so the
+# supplement's layers go into a scratch copy of the kit's technology LEF,
+# ahead of its first layer.
+set supplement $views_dir/fec_tech.lef
+set supplement_layers {}
+set technology $tech_lef
+if {[file readable $supplement]} {
+  set added {}
+  set layer ""
+  foreach line [split [read_text $supplement] \n] {
+    if {$layer eq "" && [regexp {^\s*LAYER\s+(\S+)\s*$} $line -> layer]} {
+      lappend supplement_layers $layer
+    }
+    if {$layer ne ""} {
+      lappend added $line
+      if {[regexp {^\s*END\s+(\S+)\s*$} $line -> name] && $name eq $layer} {
+        set layer ""
+      }
+    }
+  }
+  set kit_lines [split [read_text $tech_lef] \n]
+  set first_layer [lsearch -regexp $kit_lines {^LAYER\s}]
+  set scratch_dir [file join [expr {[info exists ::env(TMPDIR)] ? $::env(TMPDIR) : "/tmp"}] check_views.[pid]]
+  file mkdir $scratch_dir
+  set technology [file join $scratch_dir [file tail $tech_lef]]
+  set handle [open $technology w]
+  puts -nonewline $handle [join [linsert $kit_lines $first_layer {*}$added] \n]
+  close $handle
+}
+set problems [complaints [list read_lef $technology]]
+if {$technology ne $tech_lef} {
+  file delete -force [file dirname $technology]
+}
+set overlap_layers {}
+foreach name $supplement_layers {
+  set layer [[[ord::get_db] getTech] findLayer $name]
+  if {$layer ne "NULL" && [$layer getType] eq "OVERLAP"} {
+    lappend overlap_layers $name
+  }
+}
+if {![file readable $supplement]} {
+  lappend problems "no [file tail $supplement]"
+} elseif {![llength $overlap_layers]} {
+  lappend problems "no layer of TYPE OVERLAP in [file tail $supplement]"
+}
+set detail {}
+if {[llength $overlap_layers]} {
+  lappend detail "layer $overlap_layers of TYPE OVERLAP from [file tail $supplement], ahead of the kit's first layer"
+}
+if {[llength $problems]} {
+  lappend detail [first_lines $problems]
+}
+verdict "lef technology" [expr {![llength $problems]}] [join $detail "; "]
+
 # Netlist
 # Its ports are the list that every other view is held to.
-read_lef $tech_lef
 foreach flavour $threshold_flavours {
   read_lef $lef_dir/asap7sc7p5t_28_${flavour}_1x_220121a.lef
 }
@@ -124,7 +230,9 @@ if {$master eq "NULL"} {
 }
 set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
 
-# The die outline from the routed layout's DEF, in the LEF's units
+# The die outline from the routed layout's DEF, in the LEF's units. OpenROAD
+# cannot read the router's database, whose schema is newer, so the DEF that
+# the router wrote beside it stands in.
 set handle [open $def_file]
 set def_units $dbu
 set outline {}
@@ -206,9 +314,14 @@ verdict "lef supplies" [expr {[dict size $supplies] == 2}] [join [lmap {name tex
 
 set obstruction_layers {}
 set covered_pins {}
+set overlap_rectangles {}
 foreach box [$master getObstructions] {
   set layer [[$box getTechLayer] getName]
   set shape [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  if {[[$box getTechLayer] getType] eq "OVERLAP"} {
+    lappend overlap_rectangles $shape
+    continue
+  }
   dict incr obstruction_layers $layer
   if {[dict exists $pin_shapes $layer]} {
     foreach pin [dict get $pin_shapes $layer] {
@@ -221,6 +334,19 @@ foreach box [$master getObstructions] {
 verdict "lef obstructions" [expr {[lsort [dict keys $obstruction_layers]] eq [lsort $block_layers]}] \
   "layers [lsort [dict keys $obstruction_layers]]"
 verdict "lef pins uncovered" [expr {![llength $covered_pins]}] [first_lines $covered_pins]
+
+# Outline
+# The OVERLAP rectangles must cover exactly the die polygon, taken from the
+# lower-left corner of its bounding box.
+set x_origin [tcl::mathfunc::min {*}$xs]
+set y_origin [tcl::mathfunc::min {*}$ys]
+set polygon [lmap {x y} $outline {list [expr {$x - $x_origin}] [expr {$y - $y_origin}]}]
+set polygon [concat {*}$polygon]
+set mismatches [outline_mismatches $overlap_rectangles $polygon]
+set missing [llength [lsearch -all -index 2 $mismatches 1]]
+set extra [llength [lsearch -all -index 2 $mismatches 0]]
+verdict "lef outline" [expr {[llength $overlap_rectangles] && ![llength $mismatches]}] \
+  "[llength $overlap_rectangles] OVERLAP rectangles against a die polygon of [expr {[llength $polygon] / 2}] points; $missing pieces of the die uncovered, $extra pieces outside it"
 
 # Timing models
 # Every port is a pin of the model with the netlist's direction. The clock
