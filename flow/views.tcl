@@ -102,6 +102,42 @@ proc reach_to_edge {pin edges} {
   return [lindex $best 1]
 }
 
+# Pins that a port reaches through buffers and inverters alone, as a
+# dict keyed by the database's pins
+proc sinks_through_buffers {port} {
+  global block
+  set found {}
+  set nets [list [[$block findBTerm $port] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set inputs 0
+      set outputs {}
+      foreach pin [$inst getITerms] {
+        if {[$pin getSigType] in {POWER GROUND}} {
+          continue
+        }
+        switch [$pin getIoType] {
+          INPUT {incr inputs}
+          OUTPUT {lappend outputs $pin}
+        }
+      }
+      if {$inputs == 1 && [llength $outputs] == 1} {
+        if {[[lindex $outputs 0] getNet] ne "NULL"} {
+          lappend nets [[lindex $outputs 0] getNet]
+        }
+      } else {
+        dict set found $iterm [$inst getName]
+      }
+    }
+  }
+  return $found
+}
+
 proc read_file {name} {
   set handle [open $name]
   set text [read $handle]
@@ -236,22 +272,76 @@ if {$corner eq "" && $mode eq ""} {
 
   read_spef $views_dir/fec_SS.spef
   set ::clock_tree_built 1
-
-  # Constraints
-  # The project's constraints place the port delays at the register nearest
-  # the mean clock arrival. write_sdc keeps that register as -reference_pin,
-  # so that the file stands without the helper that chose it. It also names
-  # the slow library of each driving cell, which is left out, so that each
-  # corner takes its own.
   set source_file [dict get $mode_sdc_files $mode]
   read_sdc $source_file
+  set header "# Mode $mode of the FEC block, written by flow/views.tcl from [file tail $source_file] and the routed block\n"
+
+  # Test enable
+  # OpenSTA passes no rising edge through a clock gate whose SE is held at
+  # 1, so with scan_en held high at its port every register behind a gate
+  # goes untimed there. The file holds the scan flops' SE pins high instead
+  # and leaves the gates' SE pins free. The gates are open in shift anyway,
+  # so the clocks come out the same.
+  if {[regexp -line {^\s*set_case_analysis\s+1\s+\[get_ports\s+\{?scan_en\}?\]} [read_file $source_file]]} {
+    set enable_sinks [sinks_through_buffers scan_en]
+    set held {}
+    foreach pin [all_registers -data_pins] {
+      if {[dict exists $enable_sinks [sta::sta_to_db_pin $pin]]} {
+        lappend held $pin
+      }
+    }
+    unset_case_analysis [get_ports scan_en]
+    set_case_analysis 1 $held
+    append header "# scan_en is held high at the scan flops' SE pins, not at its port, so that OpenSTA\n" \
+      "# times the registers behind the clock gates.\n"
+    puts "scan_en held at [llength $held] register pins and free at [expr {[dict size $enable_sinks] - [llength $held]}] others"
+  }
+
+  # Reference register
+  # The port delays count from the clock pin of a register near the mean
+  # clock arrival. It is taken from the registers on ungated branches of
+  # the tree, so that OpenSTA clocks it in either mode. Its distance from
+  # the mean shifts every port budget, so it is held to a few ps.
+  set reference_tolerance 10
+  set mean [mean_clock_arrival core_clk]
+  set ungated [sinks_through_buffers core_clk]
+  set reference ""
+  foreach pin [all_registers -rise_clock core_clk -edge_triggered -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {![dict exists $ungated $iterm] || [[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    tee -quiet -variable report [list report_arrival -digits 3 $pin]
+    if {![regexp {\(core_clk \^\) r ([-\d.]+):([-\d.]+)} $report -> early late]} {
+      continue
+    }
+    set gap [expr {abs(($early + $late) / 2 - $mean)}]
+    if {$reference eq "" || $gap < $reference_gap} {
+      set reference [get_full_name $pin]
+      set reference_gap $gap
+    }
+  }
+  if {$reference eq "" || $reference_gap > $reference_tolerance} {
+    error "no register on an ungated branch of the tree within $reference_tolerance ps of the mean clock arrival"
+  }
+  puts [format "mean clock arrival at SS in mode %s: %.1f" $mode $mean]
+  puts [format "reference register %s, %.1f ps from the mean" $reference $reference_gap]
+
+  # Constraints
+  # write_sdc turns the helper's reference into a plain -reference_pin,
+  # which is then swapped for the chosen register, so that the file stands
+  # without the helper. It also names the slow library of each driving
+  # cell, which is left out, so that each corner takes its own.
   write_sdc $work_dir/fec_$mode.sdc
   set text [read_file $work_dir/fec_$mode.sdc]
   regsub -all -line {^# (generated-by|libraries:).*\n} $text {} text
   regsub -all -line {^(set_driving_cell.*) -library \S+} $text {\1} text
-  write_file $views_dir/fec_$mode.sdc \
-    "# Mode $mode of the FEC block, written by flow/views.tcl from [file tail $source_file] and the routed block\n$text"
-  puts [format "mean clock arrival at SS in mode %s: %.1f" $mode [mean_clock_arrival core_clk]]
+  set chosen [lsort -unique [regexp -all -inline {\-reference_pin \[get_pins \{[^\}]+\}\]} $text]]
+  if {[llength $chosen] != 1} {
+    error "the written constraints hold [llength $chosen] reference pins, not one"
+  }
+  set text [string map [list [lindex $chosen 0] "-reference_pin \[get_pins {$reference}\]"] $text]
+  write_file $views_dir/fec_$mode.sdc "$header$text"
 
 } else {
 
