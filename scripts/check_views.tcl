@@ -4,9 +4,14 @@ set script_dir [file dirname [file normalize [info script]]]
 source $script_dir/../flow/settings.tcl
 set_thread_count 4
 
+set script_file [file normalize [info script]]
 set views_dir $project_dir/build/views
 if {[info exists ::env(VIEWS)]} {
   set views_dir [file normalize $::env(VIEWS)]
+}
+set timing_mode ""
+if {[info exists ::env(CHECK_MODE)]} {
+  set timing_mode $::env(CHECK_MODE)
 }
 set def_file $build_dir/final.def
 set corners {SS FF}
@@ -124,7 +129,7 @@ proc outline_mismatches {rectangles points} {
 set supplement $views_dir/fec_tech.lef
 set supplement_layers {}
 set technology $tech_lef
-if {[file readable $supplement]} {
+if {$timing_mode eq "" && [file readable $supplement]} {
   set added {}
   set layer ""
   foreach line [split [read_text $supplement] \n] {
@@ -151,26 +156,28 @@ set problems [complaints [list read_lef $technology]]
 if {$technology ne $tech_lef} {
   file delete -force [file dirname $technology]
 }
-set overlap_layers {}
-foreach name $supplement_layers {
-  set layer [[[ord::get_db] getTech] findLayer $name]
-  if {$layer ne "NULL" && [$layer getType] eq "OVERLAP"} {
-    lappend overlap_layers $name
+if {$timing_mode eq ""} {
+  set overlap_layers {}
+  foreach name $supplement_layers {
+    set layer [[[ord::get_db] getTech] findLayer $name]
+    if {$layer ne "NULL" && [$layer getType] eq "OVERLAP"} {
+      lappend overlap_layers $name
+    }
   }
+  if {![file readable $supplement]} {
+    lappend problems "no [file tail $supplement]"
+  } elseif {![llength $overlap_layers]} {
+    lappend problems "no layer of TYPE OVERLAP in [file tail $supplement]"
+  }
+  set detail {}
+  if {[llength $overlap_layers]} {
+    lappend detail "layer $overlap_layers of TYPE OVERLAP from [file tail $supplement], ahead of the kit's first layer"
+  }
+  if {[llength $problems]} {
+    lappend detail [first_lines $problems]
+  }
+  verdict "lef technology" [expr {![llength $problems]}] [join $detail "; "]
 }
-if {![file readable $supplement]} {
-  lappend problems "no [file tail $supplement]"
-} elseif {![llength $overlap_layers]} {
-  lappend problems "no layer of TYPE OVERLAP in [file tail $supplement]"
-}
-set detail {}
-if {[llength $overlap_layers]} {
-  lappend detail "layer $overlap_layers of TYPE OVERLAP from [file tail $supplement], ahead of the kit's first layer"
-}
-if {[llength $problems]} {
-  lappend detail [first_lines $problems]
-}
-verdict "lef technology" [expr {![llength $problems]}] [join $detail "; "]
 
 # Netlist
 # Its ports are the list that every other view is held to.
@@ -203,6 +210,69 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 }
 verdict ports [expr {[dict size $ports] > 0}] "[dict size $ports] in the netlist"
 
+# Port timing of one mode
+# The mode's constraints on the netlist with the SS parasitics. Every port
+# but the clock and those that the mode holds by case analysis must start or
+# end a constrained path with finite slack, at setup and at hold.
+if {$timing_mode ne ""} {
+  set sdc_file $views_dir/fec_$timing_mode.sdc
+  set problems [complaints [list read_spef $views_dir/fec_SS.spef]]
+  lappend problems {*}[complaints [list read_sdc $sdc_file]]
+  set held {}
+  foreach {line name} [regexp -all -inline -line {^\s*set_case_analysis\s+\S+\s+\[get_ports\s+\{?([^\]\}\s]+)\}?\]} [read_text $sdc_file]] {
+    lappend held $name
+  }
+
+  set timed 0
+  set untimed {}
+  set worst {}
+  foreach port [get_ports *] {
+    set name [get_full_name $port]
+    if {$name eq $clock_port || $name in $held} {
+      continue
+    }
+    set misses {}
+    foreach {delay check} {max setup min hold} {
+      if {[get_property $port direction] eq "input"} {
+        set ends [find_timing_paths -from $port -path_delay $delay]
+      } else {
+        set ends [find_timing_paths -to $port -path_delay $delay]
+      }
+      if {![llength $ends] || abs([[lindex $ends 0] slack]) >= 1.0} {
+        lappend misses $check
+        continue
+      }
+      set slack [expr {[[lindex $ends 0] slack] * 1e12}]
+      if {![dict exists $worst $check] || $slack < [dict get $worst $check]} {
+        dict set worst $check $slack
+      }
+    }
+    if {[llength $misses]} {
+      lappend untimed "$name no [join $misses /]"
+    } else {
+      incr timed
+    }
+  }
+
+  set detail "$timed ports timed"
+  if {[dict size $worst]} {
+    append detail ", worst slack [join [lmap {check slack} $worst {format "%s %.1f ps" $check $slack}] {, }]"
+  }
+  append detail "; $clock_port is the clock"
+  if {[llength $held]} {
+    append detail ", [join $held {, }] held by case analysis"
+  }
+  if {[llength $untimed]} {
+    append detail "; [llength $untimed] untimed: [first_lines $untimed]"
+  }
+  if {[llength $problems]} {
+    append detail "; [first_lines $problems]"
+  }
+  verdict "ports timed $timing_mode" [expr {$timed > 0 && ![llength $untimed] && ![llength $problems]}] $detail
+  puts "check_views: $failures faults"
+  exit [expr {$failures > 0}]
+}
+
 # Constraints
 # Each mode reads on the netlist with no warning and without the helper that
 # the project's own constraints source.
@@ -212,6 +282,25 @@ dict for {mode file} $mode_sdc_files {
 }
 set helper_loaded [expr {[info commands at_mean_arrival] ne ""}]
 verdict "sdc stand alone" [expr {!$helper_loaded}] [expr {$helper_loaded ? "a file sourced the helper" : "no helper sourced"}]
+
+# Port timing
+# With both modes as scenes of one session, OpenROAD lost the port loads and
+# mixed the modes' case analysis, so each mode is timed in a session of its
+# own.
+dict for {mode file} $mode_sdc_files {
+  set ::env(CHECK_MODE) $mode
+  catch {exec [info nameofexecutable] -no_init -exit $script_file 2>@1} output
+  unset ::env(CHECK_MODE)
+  set lines [lsearch -all -inline -regexp [split $output \n] "^(pass|FAIL)  ports timed $mode "]
+  if {[llength $lines] == 1} {
+    puts [lindex $lines 0]
+    if {[string match FAIL* [lindex $lines 0]]} {
+      incr failures
+    }
+  } else {
+    verdict "ports timed $mode" 0 "no verdict from its session: [first_lines [lrange [split [string trim $output] \n] end-2 end]]"
+  }
+}
 
 # Parasitics
 foreach corner $corners {
