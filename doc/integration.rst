@@ -26,9 +26,12 @@ Hand-off set
 ------------
 
 The layout flow writes the routed database and the GDS. ``make views``
-writes the other views from the routed database into ``build/views``, and
-``scripts/check_views.tcl`` reads every one of them back and holds it to the
-netlist's ports.
+writes the other views from the routed database into ``build/views``. It
+runs ``flow/views.tcl`` in the router once for each set of views, each in a
+session of its own: the netlist, abstract, technology supplement and
+parasitics first, then the SDC of each mode, then the Liberty model of each
+corner. ``scripts/check_views.tcl`` then reads every view back in OpenROAD
+and holds it to the netlist's ports.
 
 ===================  ====================================  ==============================================
 View                 File                                  Content
@@ -37,27 +40,31 @@ Routed database      ``build/layout/final.odb``            The placed and routed
 GDS                  ``build/layout/final.gds``            The merged layout of the block
 Netlist              ``fec.v``                             The final netlist, with scan chains, clock
                                                            tree and hold buffers
-LEF                  ``fec.lef``                           Abstract with pins, obstructions and the
-                                                           M7 power straps
-Liberty, SS and FF   ``fec_SS.lib``, ``fec_FF.lib``        Timing models of the block
+LEF                  ``fec.lef``                           Abstract with pins, obstructions, the L as
+                                                           OVERLAP rectangles and the M7 power straps
+Technology LEF       ``fec_tech.lef``                      The OVERLAP layer that the abstract uses
 SPEF, SS and FF      ``fec_SS.spef``, ``fec_FF.spef``      Parasitics of the routed block
 SDC                  ``fec_func.sdc``, ``fec_shift.sdc``   Stand-alone constraints of the ``func`` and
                                                            ``shift`` modes
+Liberty, SS and FF   ``fec_SS.lib``, ``fec_FF.lib``        Timing models of the block
 ===================  ====================================  ==============================================
 
-The LEF's SIZE is the bounding box, because the kit's technology LEF has no
-OVERLAP layer to describe the L. Its obstructions cover M1 to M7 over the L
-only, so the notch is left free of obstructions, but a chip placer still
-sees the whole bounding box.
+The netlist leaves out the supply connections. It keeps the fill, decap and
+tap cells, which have no timing view.
 
-Each Liberty corner is written in a session of its own, from the ``func``
-constraints without their driving cells. The arcs count from the
-``core_clk`` pin and so include the clock insertion delay, with a mean
-clock arrival at the registers of 352.7 ps at SS and 208.7 ps at FF. The
-clock-to-output arcs carry no derate, so the chip applies its own 5% to
-them. The setup and hold arcs already include the block's derates. The
-models leave ``scan_en`` unconstrained, so the chip must hold ``scan_en``
-low in its functional timing.
+The abstract's SIZE is the bounding box, as LEF requires. The L is an
+obstruction on the OVERLAP layer, two rectangles whose union is the die
+polygon: (0, 0) to (254.34, 93.15) and (0, 93.15) to (152.604, 169.56). The
+obstructions on M1 to M7 cover the same L, less one spacing round each pin
+and the stretch from each signal pin to its edge, so the abstract blocks
+nothing in the notch. The abstract carries no antenna values. The kit's
+technology LEF has no OVERLAP layer, so ``fec_tech.lef`` defines one, named
+OVERLAP. A tool that reads several technology LEFs takes it after the kit's.
+OpenROAD reads no second technology LEF into a loaded technology, so there
+the layer must be added to the kit's technology LEF ahead of its first
+layer, which the read-back check does in a scratch copy. The check requires
+the OVERLAP rectangles to cover exactly the die polygon of ``final.def``,
+and it failed on the earlier abstract, which had none.
 
 The two SPEF files come from the router's extraction with the kit's single
 set of RC rules, so they are equal, and the corners differ in their cells
@@ -65,10 +72,46 @@ alone. Sign-off's own extraction reads hold at FF 2.2 ps worse than these
 files.
 
 The SDC files stand alone. Their port delays are plain numbers with a
-reference pin, the clock pin of a register at the mean clock arrival. In
-``shift`` mode that register sits behind a clock gate, and OpenSTA passes no
-clock edge through a gate whose test enable is held at 1, so the shift port
-delays of ``fec_shift.sdc`` drop out in OpenSTA.
+reference pin, the clock pin of ``u_ingress.clock_enable_q$_SDFF_PP1_``. The
+view script takes the register nearest the mean clock arrival among those
+whose branch of the clock tree has no clock gate, so that OpenSTA clocks it
+in both modes, and it fails if none lies within 10 ps. This one is clocked
+3.0 ps before the mean at SS and 3.6 ps before it at FF, so every port
+budget moves by that much against sign-off's. The driving cells name no
+library, so that each corner takes its own.
+
+OpenSTA passes no rising edge through an ICG whose test enable is held at
+1. ``fec_shift.sdc`` therefore holds ``scan_en`` high at the SE pins of the
+15,473 scan flops rather than at its port, and leaves the SE pins of the
+2,314 clock gates free. The gates are open in shift either way, so the
+clocks are the same, but ``scan_en`` is then timed to the gates' SE pins,
+and the file is 1.4 MB. ``fec_func.sdc`` holds ``scan_en`` low at its port,
+as the project's constraints do.
+
+The read-back check times each mode in a session of its own, with the
+netlist, the SS parasitics and the mode's SDC. Every port but ``core_clk``
+and those held by case analysis must have a setup and a hold path with
+finite slack. The check failed on the earlier ``fec_shift.sdc``, where no
+port was timed, and with only its reference changed, where 216 ports were
+still untimed. The views of commit c6f9b10 gave these results at SS:
+
+=======  ===========  ======================  ===========  ==========
+Mode     Ports timed  Not counted             Worst setup  Worst hold
+=======  ===========  ======================  ===========  ==========
+func     225          ``core_clk``,           95.9 ps      29.5 ps
+                      ``scan_en``
+shift    226          ``core_clk``            5,258 ps     34.3 ps
+=======  ===========  ======================  ===========  ==========
+
+Each Liberty corner is written in a session of its own, with only that
+corner's libraries loaded, from the ``func`` constraints without their
+driving cells and without the case analysis on ``scan_en``. The arcs count
+from the ``core_clk`` pin and so include the clock insertion delay, with a
+mean clock arrival at the registers of 352.7 ps at SS and 208.7 ps at FF.
+The clock-to-output arcs carry no derate, so the chip applies its own 5% to
+them. The setup and hold arcs already include the block's derates. The
+models carry no power data, and they leave ``scan_en`` unconstrained, so
+the chip must hold ``scan_en`` low in its functional timing.
 
 Outline
 -------
@@ -328,8 +371,14 @@ Known limits
 * Partial-load power has 4.4 points of margin against its 40% limit. The
   dose unit's gate stays open through the whole partial run, because its
   24-stage pipeline is never empty at one shot in four cycles.
-* The LEF's SIZE is the bounding box, so a chip placer sees the notch as
-  part of the block.
-* In OpenSTA the shift port delays of ``fec_shift.sdc`` drop out, because
-  their reference register sits behind a clock gate held open by
-  ``scan_en``.
+* The L reaches a placer only through the OVERLAP obstruction. OpenROAD
+  reads it into the block's master, but in a trial its placement check
+  (``check_placement``) did not report even a block placed inside the L,
+  and no OpenROAD placer has been tried with it. A placer that ignores OVERLAP shapes sees the
+  bounding box, and then the short-range correction block must be placed
+  in the notch as a fixed instance, (152.604, 93.15) to (254.34, 169.56) in
+  the block's coordinates, with that overlap of the two boxes waived.
+* In ``fec_shift.sdc``, ``scan_en`` is held at the scan flops and not at its
+  port. A chip that holds ``scan_en`` high at its own port meets the same
+  OpenSTA limit, and the block's registers behind clock gates go untimed
+  in its flat shift timing.
