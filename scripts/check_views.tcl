@@ -4,9 +4,14 @@ set script_dir [file dirname [file normalize [info script]]]
 source $script_dir/../flow/settings.tcl
 set_thread_count 4
 
+set script_file [file normalize [info script]]
 set views_dir $project_dir/build/views
 if {[info exists ::env(VIEWS)]} {
   set views_dir [file normalize $::env(VIEWS)]
+}
+set timing_mode ""
+if {[info exists ::env(CHECK_MODE)]} {
+  set timing_mode $::env(CHECK_MODE)
 }
 set def_file $build_dir/final.def
 set corners {SS FF}
@@ -65,9 +70,117 @@ proc distance_to_outline {box edges} {
   return $nearest
 }
 
+proc read_text {name} {
+  set handle [open $name]
+  set text [read $handle]
+  close $handle
+  return $text
+}
+
+# Whether the point lies inside the rectilinear polygon {x y x y ...}
+proc inside_polygon {x y points} {
+  set crossings 0
+  foreach {xa ya} $points {xb yb} [concat [lrange $points 2 end] [lrange $points 0 1]] {
+    if {$xa == $xb && $xa > $x && min($ya, $yb) < $y && $y < max($ya, $yb)} {
+      incr crossings
+    }
+  }
+  return [expr {$crossings % 2}]
+}
+
+# The pieces of the grid through every corner where the rectangles and the
+# polygon disagree, each as its centre and whether it lies in the polygon
+proc outline_mismatches {rectangles points} {
+  set xs [lmap {x y} $points {set x}]
+  set ys [lmap {x y} $points {set y}]
+  foreach rectangle $rectangles {
+    lassign $rectangle x0 y0 x1 y1
+    lappend xs $x0 $x1
+    lappend ys $y0 $y1
+  }
+  set xs [lsort -integer -unique $xs]
+  set ys [lsort -integer -unique $ys]
+  set mismatches {}
+  foreach xa [lrange $xs 0 end-1] xb [lrange $xs 1 end] {
+    foreach ya [lrange $ys 0 end-1] yb [lrange $ys 1 end] {
+      set x [expr {($xa + $xb) / 2.0}]
+      set y [expr {($ya + $yb) / 2.0}]
+      set covered 0
+      foreach rectangle $rectangles {
+        lassign $rectangle x0 y0 x1 y1
+        if {$x0 < $x && $x < $x1 && $y0 < $y && $y < $y1} {
+          set covered 1
+          break
+        }
+      }
+      set inside [inside_polygon $x $y $points]
+      if {$covered != $inside} {
+        lappend mismatches [list $x $y $inside]
+      }
+    }
+  }
+  return $mismatches
+}
+
+# Technology
+# OpenROAD reads no second technology LEF into a loaded technology, so the
+# supplement's layers go into a scratch copy of the kit's technology LEF,
+# ahead of its first layer.
+set supplement $views_dir/fec_tech.lef
+set supplement_layers {}
+set technology $tech_lef
+if {$timing_mode eq "" && [file readable $supplement]} {
+  set added {}
+  set layer ""
+  foreach line [split [read_text $supplement] \n] {
+    if {$layer eq "" && [regexp {^\s*LAYER\s+(\S+)\s*$} $line -> layer]} {
+      lappend supplement_layers $layer
+    }
+    if {$layer ne ""} {
+      lappend added $line
+      if {[regexp {^\s*END\s+(\S+)\s*$} $line -> name] && $name eq $layer} {
+        set layer ""
+      }
+    }
+  }
+  set kit_lines [split [read_text $tech_lef] \n]
+  set first_layer [lsearch -regexp $kit_lines {^LAYER\s}]
+  set scratch_dir [file join [expr {[info exists ::env(TMPDIR)] ? $::env(TMPDIR) : "/tmp"}] check_views.[pid]]
+  file mkdir $scratch_dir
+  set technology [file join $scratch_dir [file tail $tech_lef]]
+  set handle [open $technology w]
+  puts -nonewline $handle [join [linsert $kit_lines $first_layer {*}$added] \n]
+  close $handle
+}
+set problems [complaints [list read_lef $technology]]
+if {$technology ne $tech_lef} {
+  file delete -force [file dirname $technology]
+}
+if {$timing_mode eq ""} {
+  set overlap_layers {}
+  foreach name $supplement_layers {
+    set layer [[[ord::get_db] getTech] findLayer $name]
+    if {$layer ne "NULL" && [$layer getType] eq "OVERLAP"} {
+      lappend overlap_layers $name
+    }
+  }
+  if {![file readable $supplement]} {
+    lappend problems "no [file tail $supplement]"
+  } elseif {![llength $overlap_layers]} {
+    lappend problems "no layer of TYPE OVERLAP in [file tail $supplement]"
+  }
+  set detail {}
+  if {[llength $overlap_layers]} {
+    lappend detail "layer $overlap_layers of TYPE OVERLAP from [file tail $supplement], ahead of the kit's first layer"
+  }
+  if {[llength $problems]} {
+    lappend detail [first_lines $problems]
+  }
+  verdict "lef technology" [expr {![llength $problems]}] [join $detail "; "]
+}
+
 # Netlist
 # Its ports are the list that every other view is held to.
-read_lef $tech_lef
 foreach flavour $threshold_flavours {
   read_lef $lef_dir/asap7sc7p5t_28_${flavour}_1x_220121a.lef
 }
@@ -97,6 +210,69 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 }
 verdict ports [expr {[dict size $ports] > 0}] "[dict size $ports] in the netlist"
 
+# Port timing of one mode
+# The mode's constraints on the netlist with the SS parasitics. Every port
+# but the clock and those that the mode holds by case analysis must start or
+# end a constrained path with finite slack, at setup and at hold.
+if {$timing_mode ne ""} {
+  set sdc_file $views_dir/fec_$timing_mode.sdc
+  set problems [complaints [list read_spef $views_dir/fec_SS.spef]]
+  lappend problems {*}[complaints [list read_sdc $sdc_file]]
+  set held {}
+  foreach {line name} [regexp -all -inline -line {^\s*set_case_analysis\s+\S+\s+\[get_ports\s+\{?([^\]\}\s]+)\}?\]} [read_text $sdc_file]] {
+    lappend held $name
+  }
+
+  set timed 0
+  set untimed {}
+  set worst {}
+  foreach port [get_ports *] {
+    set name [get_full_name $port]
+    if {$name eq $clock_port || $name in $held} {
+      continue
+    }
+    set misses {}
+    foreach {delay check} {max setup min hold} {
+      if {[get_property $port direction] eq "input"} {
+        set ends [find_timing_paths -from $port -path_delay $delay]
+      } else {
+        set ends [find_timing_paths -to $port -path_delay $delay]
+      }
+      if {![llength $ends] || abs([[lindex $ends 0] slack]) >= 1.0} {
+        lappend misses $check
+        continue
+      }
+      set slack [expr {[[lindex $ends 0] slack] * 1e12}]
+      if {![dict exists $worst $check] || $slack < [dict get $worst $check]} {
+        dict set worst $check $slack
+      }
+    }
+    if {[llength $misses]} {
+      lappend untimed "$name no [join $misses /]"
+    } else {
+      incr timed
+    }
+  }
+
+  set detail "$timed ports timed"
+  if {[dict size $worst]} {
+    append detail ", worst slack [join [lmap {check slack} $worst {format "%s %.1f ps" $check $slack}] {, }]"
+  }
+  append detail "; $clock_port is the clock"
+  if {[llength $held]} {
+    append detail ", [join $held {, }] held by case analysis"
+  }
+  if {[llength $untimed]} {
+    append detail "; [llength $untimed] untimed: [first_lines $untimed]"
+  }
+  if {[llength $problems]} {
+    append detail "; [first_lines $problems]"
+  }
+  verdict "ports timed $timing_mode" [expr {$timed > 0 && ![llength $untimed] && ![llength $problems]}] $detail
+  puts "check_views: $failures faults"
+  exit [expr {$failures > 0}]
+}
+
 # Constraints
 # Each mode reads on the netlist with no warning and without the helper that
 # the project's own constraints source.
@@ -106,6 +282,25 @@ dict for {mode file} $mode_sdc_files {
 }
 set helper_loaded [expr {[info commands at_mean_arrival] ne ""}]
 verdict "sdc stand alone" [expr {!$helper_loaded}] [expr {$helper_loaded ? "a file sourced the helper" : "no helper sourced"}]
+
+# Port timing
+# With both modes as scenes of one session, OpenROAD lost the port loads and
+# mixed the modes' case analysis, so each mode is timed in a session of its
+# own.
+dict for {mode file} $mode_sdc_files {
+  set ::env(CHECK_MODE) $mode
+  catch {exec [info nameofexecutable] -no_init -exit $script_file 2>@1} output
+  unset ::env(CHECK_MODE)
+  set lines [lsearch -all -inline -regexp [split $output \n] "^(pass|FAIL)  ports timed $mode "]
+  if {[llength $lines] == 1} {
+    puts [lindex $lines 0]
+    if {[string match FAIL* [lindex $lines 0]]} {
+      incr failures
+    }
+  } else {
+    verdict "ports timed $mode" 0 "no verdict from its session: [first_lines [lrange [split [string trim $output] \n] end-2 end]]"
+  }
+}
 
 # Parasitics
 foreach corner $corners {
@@ -124,7 +319,9 @@ if {$master eq "NULL"} {
 }
 set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
 
-# The die outline from the routed layout's DEF, in the LEF's units
+# The die outline from the routed layout's DEF, in the LEF's units. OpenROAD
+# cannot read the router's database, whose schema is newer, so the DEF that
+# the router wrote beside it stands in.
 set handle [open $def_file]
 set def_units $dbu
 set outline {}
@@ -206,9 +403,14 @@ verdict "lef supplies" [expr {[dict size $supplies] == 2}] [join [lmap {name tex
 
 set obstruction_layers {}
 set covered_pins {}
+set overlap_rectangles {}
 foreach box [$master getObstructions] {
   set layer [[$box getTechLayer] getName]
   set shape [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  if {[[$box getTechLayer] getType] eq "OVERLAP"} {
+    lappend overlap_rectangles $shape
+    continue
+  }
   dict incr obstruction_layers $layer
   if {[dict exists $pin_shapes $layer]} {
     foreach pin [dict get $pin_shapes $layer] {
@@ -221,6 +423,19 @@ foreach box [$master getObstructions] {
 verdict "lef obstructions" [expr {[lsort [dict keys $obstruction_layers]] eq [lsort $block_layers]}] \
   "layers [lsort [dict keys $obstruction_layers]]"
 verdict "lef pins uncovered" [expr {![llength $covered_pins]}] [first_lines $covered_pins]
+
+# Outline
+# The OVERLAP rectangles must cover exactly the die polygon, taken from the
+# lower-left corner of its bounding box.
+set x_origin [tcl::mathfunc::min {*}$xs]
+set y_origin [tcl::mathfunc::min {*}$ys]
+set polygon [lmap {x y} $outline {list [expr {$x - $x_origin}] [expr {$y - $y_origin}]}]
+set polygon [concat {*}$polygon]
+set mismatches [outline_mismatches $overlap_rectangles $polygon]
+set missing [llength [lsearch -all -index 2 $mismatches 1]]
+set extra [llength [lsearch -all -index 2 $mismatches 0]]
+verdict "lef outline" [expr {[llength $overlap_rectangles] && ![llength $mismatches]}] \
+  "[llength $overlap_rectangles] OVERLAP rectangles against a die polygon of [expr {[llength $polygon] / 2}] points; $missing pieces of the die uncovered, $extra pieces outside it"
 
 # Timing models
 # Every port is a pin of the model with the netlist's direction. The clock
