@@ -47,7 +47,8 @@
       "+test=reset",
       "+test=framing",
       "+test=extremes",
-      "+test=stalls"
+      "+test=stalls",
+      "+test=fatal"
     ]
   },
   "spec": "doc/spec.rst",

@@ -6,7 +6,9 @@ is a fault that was shown in the plan with a concrete failing case, together
 with its severity, the fix that the FEC block specification and interface
 now carry, and the test or run that covers it. R1 to R10 were found before
 design work started, and R11 and R12 were found later by reading the plan
-again.
+again. R13 was raised by a second review of the plan after sign-off. Its
+case does not fail on the design, so the row gives the reason and the run
+that shows it.
 
 .. list-table::
    :header-rows: 1
@@ -152,3 +154,17 @@ again.
        ``in_ready`` low until reset, while earlier groups still drain.
        Upstream then resets both blocks and restarts at tile 0.
      - Framing and status runs
+   * - R13
+     - ``out_ready`` is low, the status FIFO holds three of its four entries
+       and a valid packet is staged. Beat 0 of the next tile arrives with
+       ``in_last`` set. If that beat both applied the packet and closed the
+       tile, it would raise an accepted status and a framing error status,
+       and one of them would find the FIFO full and be lost.
+     - None
+     - No fix is needed. The packet's last beat raises the accepted status
+       when the packet is checked, before any tile binds it, and a density
+       beat with a framing error is taken as the error alone and not as a
+       tile start. A record thus raises at most one status, and ingress
+       holds it while the FIFO is full.
+     - Fatal run, once with the FIFO full before the beat and once with one
+       entry left for it, and the model's test of one status per record

@@ -807,8 +807,10 @@ run. The self-checking testbench drives the ``in_*`` port from the stimulus,
 checks every output against the expected lists, and also takes bench commands
 for idle gaps, resets, ``out_ready`` low and the halt after a fatal framing
 error. Outputs of a stretch of stream that a reset ends may be cut short by
-that reset, and the last stretch must be complete and exact. The eleven runs
-must take under 40 s together in the simulator.
+that reset, and the last stretch must be complete and exact. A stretch that
+ends in a fatal framing error must be complete too, because the stimulus
+waits for the drain before its reset. The twelve runs must take under 40 s
+together in the simulator.
 
 ===========  ===========================================================================
 Run          Content
@@ -843,6 +845,11 @@ extremes     All-ones density, a kernel at S = 2^20 - 1 and one above it, theta
              and ties to even in both passes and in the divider.
 stalls       Random ``out_ready`` and ``in_valid`` gaps over a medium stream, with
              interleaving.
+fatal        ``out_ready`` low while five packets leave three statuses in the status
+             FIFO, then an accepted packet and beat 0 of the next tile with ``in_last``,
+             once with the FIFO filled by that packet and once with one entry left for
+             the beat. Every status must come out in order, ``in_ready`` stays low
+             until reset, and a short normal stream follows.
 ===========  ===========================================================================
 
 The throughput goals are checked from the printed figures.

@@ -725,6 +725,55 @@ def run_framing(rng):
                  "configuration beat 2 without in_last inside tile 1; then 3 normal tiles."
 
 
+def run_fatal(rng):
+    stim = Stim(rng)
+
+    def tile_and_group():
+        stim.add(stim.config(*typical_config(rng)) + stim.tile(tile_choice(rng)))
+        stim.add(stim.shots(100) + [stim.group_end()])
+        stim.wait_for_maps()
+
+    def packets(totals):
+        records = []
+        for total in totals:
+            if total:
+                records += stim.config(rejected_kernel(rng, total), rng.randint(0, fm.MASK16))
+            else:
+                records += stim.config(*typical_config(rng))
+        return records
+
+    # While out_ready is low the first two statuses wait in the egress output
+    # and skid registers, so five statuses leave three in the status FIFO.
+
+    # Three statuses in the FIFO, a staged packet fills it, and tile 1 starts
+    # with in_last on beat 0, which ingress must hold until the FIFO has room
+    tile_and_group()
+    stim.out_stall(300)
+    stim.add(packets([fm.KERNEL_SUM_LIMIT, None, None, 33 * fm.MASK16, fm.KERNEL_SUM_LIMIT + 7]))
+    stim.add(packets([None]) + stim.tile(tile_choice(rng), early_last=0))
+    stim.halt_and_drain()
+    stim.reset(8)
+
+    # Three statuses in the FIFO, the last from the staged packet, and the same
+    # beat, which finds one entry free
+    tile_and_group()
+    stim.out_stall(300)
+    stim.add(packets([fm.KERNEL_SUM_LIMIT, None, 33 * fm.MASK16 - 2, fm.KERNEL_SUM_LIMIT + 1, None]))
+    stim.add(stim.tile(tile_choice(rng), early_last=0))
+    stim.halt_and_drain()
+    stim.reset(8)
+
+    # Short normal stream after the reset
+    tiles = [tile_choice(rng) for _ in range(2)]
+    stim.add(stim.config(*typical_config(rng)) + stim.tile(tiles[0]) + stim.tile(tiles[1]))
+    stim.add(stim.shots(100) + [stim.group_end()] + stim.shots(100) + [stim.group_end()])
+    return stim, "Fatal framing error with the status FIFO nearly full: out_ready low, five packets " \
+                 "leave three statuses in the status FIFO, a staged accepted packet fills it, and tile 1 " \
+                 "starts with in_last on beat 0; after a reset the same with the staged packet's status " \
+                 "third in the FIFO, so the beat finds one entry free; each time out_ready rises after " \
+                 "300 cycles, then halt, drain and reset; then a short normal stream of 2 tiles."
+
+
 def exposure_targets(kernel):
     """Tile code giving each reachable E with a delta kernel, as a dictionary E -> T."""
     table = {}
@@ -860,6 +909,7 @@ RUNS = [
     ("framing", 109, run_framing),
     ("extremes", 110, run_extremes),
     ("stalls", 111, run_stalls),
+    ("fatal", 112, run_fatal),
 ]
 
 

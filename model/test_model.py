@@ -204,6 +204,24 @@ class Stream(unittest.TestCase):
         with self.assertRaises(fm.StreamRuleError):
             fm.run_stim(items)
 
+    def test_framing_beat_after_staged_packet(self):
+        big = [fm.MASK16] * 17
+        items = config_records(self.kernels[0], 0x1000) + tile_records(self.tiles[0]) + [shot(1, 5, 0x4000), GROUP_END]
+        items += config_records(big, 0x2000) + config_records(self.kernels[1], 0x3000)
+        items += tile_records(self.tiles[1], early_last=0)
+        block = fm.FecBlock()
+        raised = []
+        for record in items:
+            before = len(block.statuses)
+            block.take(record)
+            raised.append(block.statuses[before:])
+        self.assertTrue(all(len(statuses) <= 1 for statuses in raised))
+        self.assertEqual(raised[-2], [fm.status_packet(1, 1)])
+        self.assertEqual(raised[-1], [fm.status_packet(3, 1)])
+        self.assertEqual(block.statuses, [fm.status_packet(1, 0), fm.status_packet(2, 1, 33 * fm.MASK16),
+                                          fm.status_packet(1, 1), fm.status_packet(3, 1)])
+        self.assertTrue(block.halted)
+
     def test_reset_starts_again(self):
         items = config_records(self.kernels[0], 0x1000) + tile_records(self.tiles[0])
         items += [fm.Command(fm.COMMAND_RESET, 8)] + tile_records(self.tiles[0]) + [shot(9, 0, 0x100)]

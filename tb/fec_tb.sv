@@ -610,7 +610,12 @@ module fec_tb;
     end
   endtask
 
+  // The stim waits for the drain after a fatal framing error, so a segment
+  // that ends in a halt must be complete when the next reset comes.
   task automatic start_segment();
+    if (halted && (shot_next < shot_end[segment] || status_next < status_end[segment])) begin
+      fail($sformatf("segment %0d ended in a halt with outputs missing: %s", segment, output_progress()));
+    end
     if (next_segment >= segments) begin
       fatal($sformatf("reset %0d has no segment in the expected files", next_segment));
     end
