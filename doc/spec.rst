@@ -444,6 +444,43 @@ the edge at which the last strobe appears, and the receiving unit includes it
 in its clock request. With no records and ``out_ready`` high, every gate is
 closed except during reset.
 
+Each enable must fall within a fixed number of edges, which the testbench
+checks. A unit is idle in a cycle when ``reset_active`` and the inputs listed
+below are low and everything it has taken in has left it, as counted at its
+ports. From the N-th edge after the unit goes idle its enable must be low,
+and it stays low while the unit stays idle. N is the number of the unit's
+register stages that can still hold work once its inputs are quiet, plus the
+enable flop. After a reset in which no record is taken, every enable must be
+low from the R-th edge after ``reset_active`` falls. R is 1, because reset
+clears every source of a request, except in the convolver, whose request
+holds the lane enables. Reset sets those, and they clear one edge after it.
+
+===================  ===========================================================  ====================================  ===  ===
+Gate                 Idle when                                                    Stages counted in N                   N    R
+===================  ===========================================================  ====================================  ===  ===
+``u_ingress``        No strobe to the tile store, shot queue or configuration     Enable flop                           1    1
+                     unit, and every accepted record has left as one
+``u_config``         ``ingress_config_active``, ``config_beat_valid``,            Pair, beat and status stages, enable  4    1
+                     ``framing_error_valid`` and ``bind_valid`` low
+``u_tile_store``     ``ingress_density_active``, ``conv_tile_active`` and the     Read issue and return, enable         3    1
+                     write, load, read and release strobes low
+``u_conv``           No tile buffer full, no read, release, map write or map      Lane enables, enable                  2    2
+                     done strobe, and a map done for every released tile
+Lane group g         ``group_issue[g]`` and the group's ``lane_valid`` low        Operand, sum, partial and product     5    1
+                                                                                  stages, enable
+``u_map_store``      ``conv_map_active``, ``dose_lookup_active`` and the map      Write enable or lookup return,        2    1
+                     write, map done, lookup and release strobes low              enable
+``u_shot_queue``     ``ingress_shot_active`` and ``push_valid`` low, and every    Enable flop                           1    1
+                     pushed entry popped
+``u_dose``           ``head_valid`` and the lookup, release and shot strobes      Release pending, enable               2    1
+                     low, and every popped shot taken by egress
+===================  ===========================================================  ====================================  ===  ===
+
+The unit gates are ``u_clock_gate`` in each unit and the lane group gates
+``u_conv.u_lane_gate[g]``. For example, the tile store's last read strobe
+passes the read issue and read return flops, so its request falls two edges
+after its inputs, and the enable one edge later.
+
 Power is measured at TT on three testbench runs and counts standard cells
 only. It is taken after the first map, so reset and start-up are left out.
 The figures below come from the final netlist with the TT parasitics that
@@ -811,6 +848,15 @@ that reset, and the last stretch must be complete and exact. A stretch that
 ends in a fatal framing error must be complete too, because the stimulus
 waits for the drain before its reset. The twelve runs must take under 40 s
 together in the simulator.
+
+The clock gate bounds of `Clock gating and power`_ are checked by modules
+that are bound into the design. The sign-off bench may not reach inside the
+design, so these checks live in a file of their own, which the testbench
+script adds to every run in Verilator and in the four-state simulator, and which
+the sign-off command runs as a second bench of the same top for coverage and
+mutants. The reset bound sits in the kit's clock gate cell, whose instance
+names survive in the netlists and in the flattened design of the mutants. The
+idle bound needs the units of the RTL, so it runs on the RTL only.
 
 ===========  ===========================================================================
 Run          Content

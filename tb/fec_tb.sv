@@ -122,6 +122,23 @@ module fec_tb;
   logic stalled_kind;
   logic [63:0] stalled_data;
 
+  // unit clock gate checks
+  // The checks are bound into the design from tb/fec_gate_checks.sv, which the
+  // sign-off bench leaves out, and +gate_checks demands them. Their counts
+  // start at 0 before any initial block runs, because the checks register
+  // from their own initial blocks at time 0.
+  localparam int GROUPS = (LANES + 3) / 4;
+  localparam int UNIT_GATES = 7 + GROUPS;
+  bit gate_checks_required;
+  int released_edges;
+  bit record_taken;
+  bit record_settled;
+  int reset_gate_checks = 0;
+  int idle_gate_checks = 0;
+  string idle_gate_name [0:UNIT_GATES-1];
+  int idle_gate_limit [0:UNIT_GATES-1];
+  int idle_gate_longest [0:UNIT_GATES-1];
+
   // clock
   initial begin : clock
     real high_ns;
@@ -174,6 +191,52 @@ module fec_tb;
     errors++;
     $display("fec_tb: cycle %0d: %s", cycle, message);
     finish_run();
+  endtask
+
+  // gate check registry
+  function automatic void register_reset_check();
+    reset_gate_checks++;
+  endfunction
+
+  function automatic int register_idle_check(input string gate, input int limit);
+    int index;
+
+    index = idle_gate_checks;
+    idle_gate_checks++;
+    if (index < UNIT_GATES) begin
+      idle_gate_name[index] = gate;
+      idle_gate_limit[index] = limit;
+      idle_gate_longest[index] = 0;
+    end
+    return index;
+  endfunction
+
+  function automatic void note_idle_latency(input int index, input int cycles);
+    if (index < UNIT_GATES && cycles > idle_gate_longest[index]) begin
+      idle_gate_longest[index] = cycles;
+    end
+  endfunction
+
+  // Netlists have no unit modules, so there only the reset checks are bound.
+  task automatic report_gate_checks();
+    if (reset_gate_checks == 0 && idle_gate_checks == 0 && !gate_checks_required) begin
+      return;
+    end
+    if (reset_gate_checks != UNIT_GATES) begin
+      fail($sformatf("reset checks found %0d unit clock gates, expected %0d", reset_gate_checks, UNIT_GATES));
+    end
+    if (idle_gate_checks == 0) begin
+      $display("fec_tb: unit gates: %0d checked after reset, no idle checks (no unit modules)",
+               reset_gate_checks);
+    end else if (idle_gate_checks != UNIT_GATES) begin
+      fail($sformatf("idle checks found %0d unit clock gates, expected %0d", idle_gate_checks, UNIT_GATES));
+    end else begin
+      $write("fec_tb: unit gates: %0d checked after reset, longest idle latency seen of limit:", reset_gate_checks);
+      for (int i = 0; i < UNIT_GATES; i++) begin
+        $write(" %s %0d/%0d", idle_gate_name[i], idle_gate_longest[i], idle_gate_limit[i]);
+      end
+      $write("\n");
+    end
   endtask
 
   // case loading
@@ -503,6 +566,10 @@ module fec_tb;
     next_group = 0;
     long_group_first_cycle = 0;
     long_group_last_cycle = 0;
+    gate_checks_required = $test$plusargs("gate_checks");
+    released_edges = 0;
+    record_taken = 1'b0;
+    record_settled = 1'b0;
 
     load_case();
     split_segments();
@@ -521,6 +588,7 @@ module fec_tb;
 
     wait_for_outputs();
     report_figures();
+    report_gate_checks();
     finish_run();
   end
 
@@ -683,6 +751,18 @@ module fec_tb;
     stalled_valid = reset_acted && out_valid === 1'b1 && !out_ready;
     stalled_kind = out_kind;
     stalled_data = out_data;
+
+    // Reset state for the gate checks. A record taken in cycle c can raise an
+    // enable from cycle c + 2 on, so record_settled lags record_taken by an edge.
+    if (core_rst_n !== 1'b1) begin
+      released_edges = 0;
+      record_taken = 1'b0;
+      record_settled = 1'b0;
+    end else begin
+      released_edges++;
+      record_settled = record_taken;
+      record_taken = record_taken || in_taken;
+    end
     reset_history = {reset_history[1:0], core_rst_n};
     check_progress();
   end
