@@ -5,10 +5,10 @@ cd "$(dirname "$0")/.."
 
 simulator=${1:-verilator}
 [ $# -gt 0 ] && shift
-tests=${*:-workload partial idle burst config groups status reset framing extremes stalls}
+tests=${*:-workload partial idle burst config groups status reset framing extremes stalls fatal}
 period_ns=0.941
 build=build/tb
-sources="-f rtl/files.f -f macros/files.f tb/cells/ICGx1_ASAP7_75t_L.sv -f tb/files.f"
+sources="-f rtl/files.f -f macros/files.f tb/cells/ICGx1_ASAP7_75t_L.sv -f tb/files.f tb/fec_gate_checks.sv"
 mkdir -p $build/logs
 
 # build
@@ -33,9 +33,9 @@ for test in $tests; do
   log=$build/logs/$simulator-$test.log
   start=$(date +%s.%N)
   if [ $simulator = verilator ]; then
-    $build/verilator/fec_tb +test=$test +period_ns=$period_ns > $log 2>&1
+    $build/verilator/fec_tb +test=$test +gate_checks +period_ns=$period_ns > $log 2>&1
   else
-    poppy sim $sources --top fec_tb --threads 4 +test=$test +period_ns=$period_ns > $log 2>&1
+    poppy sim $sources --top fec_tb --threads 4 +test=$test +gate_checks +period_ns=$period_ns > $log 2>&1
   fi
   code=$?
   end=$(date +%s.%N)
