@@ -452,14 +452,15 @@ and it stays low while the unit stays idle. N is the number of the unit's
 register stages that can still hold work once its inputs are quiet, plus the
 enable flop. After a reset in which no record is taken, every enable must be
 low from the R-th edge after ``reset_active`` falls. R is 1, because reset
-clears every source of a request, except in the convolver, whose request
-holds the lane enables. Reset sets those, and they clear one edge after it.
+clears every source of a clock request. The convolver is the exception with
+R = 2, since its request holds the lane enables, which reset sets and which
+clear one edge after it.
 
 ===================  ===========================================================  ====================================  ===  ===
 Gate                 Idle when                                                    Stages counted in N                   N    R
 ===================  ===========================================================  ====================================  ===  ===
 ``u_ingress``        No strobe to the tile store, shot queue or configuration     Enable flop                           1    1
-                     unit, and every accepted record has left as one
+                     unit, and every accepted record gone out as a strobe
 ``u_config``         ``ingress_config_active``, ``config_beat_valid``,            Pair, beat and status stages, enable  4    1
                      ``framing_error_valid`` and ``bind_valid`` low
 ``u_tile_store``     ``ingress_density_active``, ``conv_tile_active`` and the     Read issue and return, enable         3    1
@@ -946,9 +947,11 @@ Known limits
   but it tied ``scan_out`` straight to functional flop outputs and failed
   sign-off's structure, electrical and equivalence checks, so it was taken
   out.
-* Three mutants survive that only keep a clock gate open or change a reset
-  value that no port shows, and a fourth is set aside by the sign-off
-  command's rule (run record "Mutants, scan shift and four-state runs").
+* Three mutants keep a clock gate open or change a reset value that no port
+  shows. Only the clock gate checks catch them, and those run in the second
+  bench, which the sign-off command does not count at a release. The main
+  bench alone catches 28 of 30 mutants and 19 of 20 in control logic (run
+  record "Idle-gate assertions").
 * Partial-load power has 4.4 points of margin against its 40% limit. The
   dose unit's gate stays open through the whole partial run, because its
   24-stage pipeline is never empty at one shot in four cycles.

@@ -15,6 +15,7 @@ No.  Record                                    Commit   Stage reached    WNS    
 5    005-signoff-pass                          2c45bf5  SIGNOFF PASS     +29.0   0    +3.8    0         0    10,768
 6    006-scan-restitch                         f7231ae  sign-off, FAIL   +22.3   0    +6.1    0         0    n/a
 7    007-signoff-with-views                    178569e  SIGNOFF PASS     +29.0   0    +3.8    0         0    10,768
+8    008-idle-gate-assertions                  a3b86e1  function         n/a     n/a  n/a     n/a       n/a  n/a
 ===  ========================================  =======  ===============  ======  ===  ======  ========  ===  =======
 
 Run 6's slack and hold are the flow's own figures, since its sign-off run
