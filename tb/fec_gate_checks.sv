@@ -89,6 +89,7 @@ module fec_gate_idle_check
   int index;
   int pending;
   int idle_cycles;
+  bit reported;
 
   initial begin
     string path;
@@ -103,10 +104,13 @@ module fec_gate_idle_check
     index = fec_tb.register_idle_check(gate, LIMIT);
     pending = 0;
     idle_cycles = 0;
+    reported = 1'b0;
   end
 
-  // Sampled at the rising edge, where every input still holds the value of the cycle before it
-  // The latency noted is the number of edges from the first idle cycle to the enable's fall.
+  // Inputs are sampled at the rising edge, where they still hold the values of
+  // the cycle before it. The latency noted is the number of edges from the
+  // first idle cycle to the enable's fall. A failure is reported once an idle
+  // stretch.
   always @(posedge clk) begin
     bit idle;
 
@@ -114,17 +118,20 @@ module fec_gate_idle_check
       idle = reset_active === 1'b0 && quiet === 1'b1 && pending == 0;
       if (enable !== 1'b0 && (idle_cycles > 0 || idle)) begin
         fec_tb.note_idle_latency(index, idle_cycles + 1);
-        if (idle_cycles == LIMIT) begin
+        if (idle_cycles >= LIMIT && !reported) begin
           fec_tb.fail($sformatf("%s enable %b after %0d idle cycles of the unit (limit %0d)", gate, enable,
                                 idle_cycles, LIMIT));
+          reported = 1'b1;
         end
       end
 
       if (reset_active !== 1'b0) begin
         pending = 0;
         idle_cycles = 0;
+        reported = 1'b0;
       end else begin
         idle_cycles = idle ? idle_cycles + 1 : 0;
+        reported = reported && idle;
         pending = pending + int'(arrive === 1'b1) - int'(leave === 1'b1);
         if (pending < 0) begin
           fec_tb.fail($sformatf("%s: more left the unit than arrived", gate));
