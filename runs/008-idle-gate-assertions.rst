@@ -77,4 +77,7 @@ and the flattened mutants have no unit modules. The bounds of the
 configuration unit, tile store, map store and dose unit were not reached in
 any run, since a neighbour's active flag covers one stage of each. Gate-level
 simulation through the sign-off command and the rest of ``make ci`` were not
-run.
+run. After this run the idle check was made to fail anywhere in an idle
+stretch and not only at its limit-th cycle (commit 1e642d9). The bench runs
+and the coverage check passed again on it, and the mutant run was not
+repeated.
