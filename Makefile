@@ -5,6 +5,8 @@ SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 4
+# --record makes the whole sign-off write its figures to runs/signoff.csv
+SIGNOFF_FLAGS ?=
 
 include tools/tools.mk
 include tools/layout.mk
@@ -25,6 +27,8 @@ help:
 	@echo "make final       layout to GDS: clock tree, routing, ECO, fill, GDS, picture"
 	@echo "make views       hand-off views: netlist, LEF, Liberty at SS and FF, SPEF, SDC per mode"
 	@echo "make signoff     everything from a clean checkout to GDS, the whole sign-off and the project's own checks"
+	@echo "                 (SIGNOFF_FLAGS=--record writes the sign-off figures to runs/signoff.csv)"
+	@echo "make layout-reports  hold buffers and clock insertion delay of the final layout"
 
 # Reference model and cases
 model-test:
@@ -57,7 +61,7 @@ SIGNOFF_OUT := build/signoff/fec
 
 signoff: final views
 	status=0; \
-	$(SIGNOFF) run signoff/fec.toml -j 8 --out $(SIGNOFF_OUT) || status=1; \
+	$(SIGNOFF) run signoff/fec.toml -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
