@@ -2,23 +2,27 @@ Runs
 ====
 
 One row for each run that decided something. Setup is at SS in ``func``,
-hold at FF, both in ps; area is the standard-cell area in um2. A record of
+hold at FF, both in ps; area is the standard-cell area in um2, and hold
+buffers are those of the final netlist. A record of
 each run stands beside this table.
 
-===  ========================================  =======  ===============  ======  ===  ======  ========  ===  =======
-No.  Record                                    Commit   Stage reached    WNS     TNS  Hold    Overflow  DRC  Area
-===  ========================================  =======  ===============  ======  ===  ======  ========  ===  =======
-1    001-lane-count (12, 16, 18 lanes)         f83682d  synthesis        n/a     n/a  n/a     n/a       n/a  n/a
-2    002-placement-16-lanes                    72de347  placement        +54.7   0    n/a     n/a       n/a  n/a
-3    003-mutants-and-gate-level                472fe64  placement        +59.9   0    n/a     n/a       n/a  n/a
-4    004-first-route-and-signoff               d504c20  sign-off         +29.0   0    +3.8    0         0    10,768
-5    005-signoff-pass                          2c45bf5  SIGNOFF PASS     +29.0   0    +3.8    0         0    10,768
-6    006-scan-restitch                         f7231ae  sign-off, FAIL   +22.3   0    +6.1    0         0    n/a
-7    007-signoff-with-views                    178569e  SIGNOFF PASS     +29.0   0    +3.8    0         0    10,768
-8    008-idle-gate-assertions                  a3b86e1  function         n/a     n/a  n/a     n/a       n/a  n/a
-===  ========================================  =======  ===============  ======  ===  ======  ========  ===  =======
+===  =================================  =========  ==============  =======  =======  ========  ========  =======  ========  ============
+No.  Record                             Commit     Stage reached   WNS      TNS      Hold      Overflow  DRC      Area      Hold buffers
+===  =================================  =========  ==============  =======  =======  ========  ========  =======  ========  ============
+1    001-lane-count (12, 16, 18 lanes)  f83682d    synthesis       n/a      n/a      n/a       n/a       n/a      n/a       n/a
+2    002-placement-16-lanes             72de347    placement       +54.7    0        n/a       n/a       n/a      n/a       n/a
+3    003-mutants-and-gate-level         472fe64    placement       +59.9    0        n/a       n/a       n/a      n/a       n/a
+4    004-first-route-and-signoff        d504c20    sign-off        +29.0    0        +3.8      0         0        10,768    3,743
+5    005-signoff-pass                   2c45bf5    SIGNOFF PASS    +29.0    0        +3.8      0         0        10,768    3,743
+6    006-scan-restitch                  f7231ae    sign-off, FAIL  +22.3    0        +6.1      0         0        n/a       1,474
+7    007-signoff-with-views             178569e    SIGNOFF PASS    +29.0    0        +3.8      0         0        10,768    3,743
+8    008-idle-gate-assertions           a3b86e1    function        n/a      n/a      n/a       n/a       n/a      n/a       n/a
+9    009-scan-order-and-clock-tree      13b60cc    sign-off, FAIL  +29.3    0        +3.7      0         0        10,461    746
+10   010-release-1.0                    eac4ac1    SIGNOFF PASS    +29.3    0        +3.7      0         0        10,461    746
+===  =================================  =========  ==============  =======  =======  ========  ========  =======  ========  ============
 
 Run 6's slack and hold are the flow's own figures, since its sign-off run
-was stopped after three failed checks. Run 3's slack is that of the placed 12-lane design (worst path from the
+was stopped after three failed checks. Run 9 failed only the record check,
+because its cell area differs from the one recorded in run 7. Run 3's slack is that of the placed 12-lane design (worst path from the
 lanes' ``product_first_q`` into the 36-bit accumulate loop), with ideal
-clocks and estimated parasitics.
+clocks and estimated parasitics. Run 10 is release 1.0.
