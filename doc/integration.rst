@@ -17,10 +17,11 @@ with a commit come from the run of that commit.
 The RTL and the outline are frozen (commit ae08f93, "Freeze the outline at
 254.34 x 169.56 um with the RTL"). After the freeze the outline never grows,
 and an RTL change needs a reason from a report, a review or a failing test.
-The whole sign-off run on commit 2c45bf5, rebuilt from an empty build
-folder, ended in SIGNOFF PASS (run record "Sign-off of the frozen design").
-Figures marked sign-off below come from that run, and figures marked own
-checks from the project's checks on its final netlist.
+These notes describe release 1.0. Its whole sign-off run on commit
+eac4ac1, rebuilt from an empty build folder, ended in SIGNOFF PASS (run
+record "Release 1.0 sign-off"). Figures marked sign-off below come from that
+run, and figures marked own checks from the project's checks on its final
+netlist, with the parasitics that the sign-off run extracted.
 
 Hand-off set
 ------------
@@ -72,12 +73,13 @@ alone. Sign-off's own extraction reads hold at FF 2.2 ps worse than these
 files.
 
 The SDC files stand alone. Their port delays are plain numbers with a
-reference pin, the clock pin of ``u_ingress.clock_enable_q$_SDFF_PP1_``. The
-view script takes the register nearest the mean clock arrival among those
-whose branch of the clock tree has no clock gate, so that OpenSTA clocks it
-in both modes, and it fails if none lies within 10 ps. This one is clocked
-3.0 ps before the mean at SS and 3.6 ps before it at FF, so every port
-budget moves by that much against sign-off's. The driving cells name no
+reference pin, the clock pin of ``u_egress.write_pointer_q[0]$_SDFFE_PP0P_``
+in release 1.0. The view script takes the register nearest the mean clock
+arrival among those whose branch of the clock tree has no clock gate, so
+that OpenSTA clocks it in both modes, and it fails if none lies within
+10 ps. This one is clocked 1.0 ps from the mean of 291.5 ps at SS (the
+router's extraction), so every port budget moves by that much against
+sign-off's. The driving cells name no
 library, so that each corner takes its own.
 
 OpenSTA passes no rising edge through an ICG whose test enable is held at
@@ -93,21 +95,21 @@ netlist, the SS parasitics and the mode's SDC. Every port but ``core_clk``
 and those held by case analysis must have a setup and a hold path with
 finite slack. The check failed on the earlier ``fec_shift.sdc``, where no
 port was timed, and with only its reference changed, where 216 ports were
-still untimed. The views of commit c6f9b10 gave these results at SS:
+still untimed. The views of release 1.0 gave these results at SS:
 
 =======  ===========  ======================  ===========  ==========
 Mode     Ports timed  Not counted             Worst setup  Worst hold
 =======  ===========  ======================  ===========  ==========
-func     225          ``core_clk``,           95.9 ps      29.5 ps
+func     225          ``core_clk``,           122.5 ps     28.1 ps
                       ``scan_en``
-shift    226          ``core_clk``            5,258 ps     34.3 ps
+shift    226          ``core_clk``            5,421 ps     35.1 ps
 =======  ===========  ======================  ===========  ==========
 
 Each Liberty corner is written in a session of its own, with only that
 corner's libraries loaded, from the ``func`` constraints without their
 driving cells and without the case analysis on ``scan_en``. The arcs count
 from the ``core_clk`` pin and so include the clock insertion delay, with a
-mean clock arrival at the registers of 352.7 ps at SS and 208.7 ps at FF.
+mean clock arrival at the port registers of 293 ps at SS and 187 ps at FF.
 The clock-to-output arcs carry no derate, so the chip applies its own 5% to
 them. The setup and hold arcs already include the block's derates. The
 models carry no power data, and they leave ``scan_en`` unconstrained, so
@@ -143,9 +145,8 @@ Pins
 ----
 
 Every port stands on one edge, chosen from the data flow. The positions are
-pin centres in the signed-off layout (commit 2c45bf5), in um from the
-lower-left corner of the bounding box. They have not moved since the first
-placement at 12 lanes (commit 02baec6 flow).
+pin centres in the released layout, in um from the lower-left corner of the
+bounding box. They have not moved since the first placement at 12 lanes.
 
 ======================================  ===========  =====  =============================================
 Ports                                   Edge         Layer  Position
@@ -175,8 +176,9 @@ boundary path. They count from the clock edge at the block's registers,
 taken at the mean arrival of the clock there, and not from the ``core_clk``
 pin. The block's tree must clock its port registers within 47 ps of that
 mean, and sign-off measures 16 ps. The chip must therefore time the boundary
-against the block's mean insertion delay, 352.7 ps at SS and 208.7 ps at FF
-(hand-off views). The Liberty models already include it.
+against the block's mean insertion delay at the port registers, 293 ps at
+SS, 224 ps at TT and 187 ps at FF (sign-off). The Liberty models already
+include it.
 
 ===================  ==============  ===========  ======  =====================================
 Ports                External delay  Internal     Load    Boundary register
@@ -204,9 +206,13 @@ block passes a port combinationally to another port.
 Clock and reset
 ---------------
 
-``core_clk`` is the only clock. The block's tree starts at a root buffer
-near the centre of the L, which a trunk buffer feeds from the left-edge pin.
-The unit clock gates are placed near the root.
+``core_clk`` is the only clock. A port buffer beside the left-edge pin
+drives a root buffer near the centre of the L, and the unit clock gates are
+placed around the root. Below each unit gate the tree fans out to the
+register-level gates and the registers. The tree's buffers and all clock
+gates are SLVT, which took the mean insertion delay from 353 ps to 293 ps
+at SS (run record "Scan order along the clock tree, a protected scan_en
+tree and an SLVT clock tree").
 
 =========  =======  =========  ===========================
 Mode       Period   scan_en    Uncertainty (setup, hold)
@@ -220,18 +226,24 @@ The routed figures below come from sign-off, with extracted parasitics.
 ========================================  ===========  =====================
 Figure                                    Limit        Sign-off
 ========================================  ===========  =====================
-Setup, ``func``, SS                       At least 0   +29.0 ps
-Hold, ``func`` and ``shift``, FF          At least 0   +3.8 ps
-Hold, ``func`` and ``shift``, SS          At least 0   +9.8 ps
-Setup, ``shift``, SS                      At least 0   +5,552 ps
-Clock latency, SS and FF                               353 ps and 209 ps
-Clock skew, SS                                         38 ps
+Setup, ``func``, SS                       At least 0   +29.3 ps
+Hold, ``func`` and ``shift``, FF          At least 0   +3.7 ps
+Hold, ``func`` and ``shift``, SS          At least 0   +12.8 ps
+Setup, ``shift``, SS                      At least 0   +5,570 ps
+Mean clock arrival at port registers      Noted        293 ps (SS), 187 ps (FF)
+Clock skew, SS                                         28 ps
 Port registers from the mean arrival      47 ps        16 ps
 Clock-pin slew, TT                        60 ps        42 ps
 ========================================  ===========  =====================
 
-The routed block holds 3,743 hold buffers, 495 of them at SRAM inputs and
-2,548 on scan inputs.
+Over all 15,473 registers the mean arrival at SS is 317 ps and the largest
+328 ps (own report ``scripts/clock_latency.tcl``, rising edge, no derate).
+Of that, 90 ps lie between the pin and the root, and about 230 ps below the
+unit gates, where the convolver's gate, the largest with 6,575 registers,
+drives five buffer levels before its register-level gates.
+
+The routed block holds 746 hold buffers: 310 at SRAM inputs, 134 on scan
+inputs and 302 elsewhere (own report ``scripts/hold_buffers.py``).
 
 ``core_rst_n`` is synchronous and active low, and it is timed as a
 functional input with the 470 ps external delay. It must be held low for at
@@ -277,26 +289,32 @@ Power and IR drop
 -----------------
 
 Power is taken at TT (0.7 V, 25 C) from the activity of three testbench
-runs, after the first map. The figures count standard cells only and come
-from the own checks on the final netlist, with the TT parasitics that the
-sign-off run extracted.
+runs, after the first map: the workload run (full load, maps back to back
+and one shot a cycle between density beats), the partial run (one shot
+every four cycles, one tile every four map periods) and the idle run (no
+records, ``out_ready`` high). The targets count standard cells only. The
+figures come from the own power check on the final netlist, with the TT
+parasitics of the release sign-off run. The clock column is the part of the
+standard-cell power in the clock tree and the clock pins, and leakage is
+part of the standard-cell power too. The SRAM column comes from the macros'
+typical views and is an estimate.
 
-=============  =================================================  ==========  ===========  ========
-Workload       Stimulus                                           Power       Of full      Target
-=============  =================================================  ==========  ===========  ========
-Full load      Workload run                                       31.32 mW    100%         Reference
-Partial load   One shot every four cycles, one tile every four    11.14 mW    35.6%        40%
-               map periods
-Idle           No records, ``out_ready`` high                     0.653 mW    2.1%         15%
-=============  =================================================  ==========  ===========  ========
+=============  ==============  =======  ======  ==========  =========  =================
+Workload       Standard cells  Of full  Target  Clock tree  Leakage    SRAMs (estimate)
+=============  ==============  =======  ======  ==========  =========  =================
+Full load      31.42 mW        100%             11.87 mW    0.164 mW   25.89 mW
+Partial load   11.28 mW        35.9%    40%     5.20 mW     0.180 mW   13.83 mW
+Idle           0.716 mW        2.3%     15%     0.595 mW    0.201 mW   1.03 mW
+=============  ==============  =======  ======  ==========  =========  =================
 
 Idle power is mostly the clock tree above the unit gates, which runs
 whenever ``core_clk`` runs. In the partial run the dose unit's gate stays
 open throughout, because at one shot in four cycles its 24-stage pipeline is
-never empty. With the SRAMs the workload run takes 65.2 mW at TT
-(sign-off), where the SRAMs' power comes from their typical views and is an
-estimate. Of the final netlist's 59,257 cells 3.2% are SLVT, against a limit
-of 35%, and 99.8% of the flops are behind clock gates (own checks).
+never empty. With the SRAMs the workload run takes 57.3 mW in the own check,
+and the sign-off command's power check, which estimates the SRAMs its own
+way, reads 65.3 mW. Of the final netlist's 55,886 standard cells 9.0% are
+SLVT, against a limit of 35%, and 99.8% of the flops are behind clock gates
+(own checks).
 
 The block's grid has M1 and M2 rails and straps on M5, M6 and M7, and its
 supply pins are the M7 straps. The chip feeds it where its own M8 straps
@@ -345,9 +363,30 @@ the expected values of each odd chain must be inverted. In the final
 netlist chains 0, 1, 3, 5, 6, 8 and 10 hold 1,289 flops and return their
 pattern inverted.
 
+The chains are stitched twice. After global placement the flops are cut
+into 12 bands of equal count from the bottom up, and each chain runs out
+along the lower half of its band and back along the upper half, so that
+``scan_in`` and ``scan_out`` of a chain stand together on the left edge.
+After the clock tree they are stitched again in the same 12 balanced bands,
+this time in clock tree order: flops under one clock leaf stay together, and
+leaves under one branch follow each other. A hop longer than 20 um gets a
+buffer, no chain ends on a flop of the reset synchronizer, and every
+``scan_out`` keeps its port buffer. In the released layout 12,941 of the
+15,461 shift hops stay within one clock leaf and 14,630 within one branch,
+so that shift paths see little skew and need few hold buffers.
+
 ``scan_en`` is also the test enable of every clock gate, both those in the
 RTL and those that synthesis infers, so every gate is open during shift.
-``scan_en`` must be low in functional operation.
+It reaches the 15,473 scan flops and 2,314 clock gates through its own
+buffer tree of 1,170 buffers in 4 levels, with at most 18 loads on a net.
+The layout stages after the stitch keep that tree out of repair, and the
+floorplan and scan check holds the placed design to it.
+
+``scan_en`` must be low in functional operation and high for the whole of a
+shift. Each mode holds it constant, so its change is not timed: the tester
+changes it with ``core_clk`` stopped, or with a whole shift period (10 ns)
+before the next clock edge. Capture runs in the functional mode, whose
+timing is signed off at 941 ps.
 
 Known limits
 ------------
@@ -359,23 +398,19 @@ Known limits
   at 941 ps. Scaled to 16 lanes that is 3,277 cycles against the goal of
   3,600, but the chip sees 4,369 cycles per 32 x 32 map. The figure comes
   from the workload run of the testbench and the convolver test.
-* The chains are stitched by location before the clock tree, which costs
-  about 2,500 hold buffers on scan inputs. A restitch after the tree was
-  tried (run record "Scan restitch after the clock tree"). It saved 2,269
-  hold buffers, but it tied ``scan_out`` straight to functional flop outputs
-  and failed sign-off's structure, electrical and equivalence checks, so it
-  was taken out.
-* Three mutants survive that only keep a clock gate open or change a reset
-  value that no port shows, and a fourth is set aside by the sign-off
-  command's rule (run record "Mutants, scan shift and four-state runs").
-* Partial-load power has 4.4 points of margin against its 40% limit. The
+* Three mutants keep a clock gate open or change a reset value that no port
+  shows. Only the clock gate checks catch them, and those run in a second
+  bench, which the sign-off command counts in a normal run but not under
+  ``--release``. The main bench alone catches 28 of 30 mutants and 19 of 20
+  in control logic (run record "Idle-gate assertions").
+* Partial-load power has 4.1 points of margin against its 40% limit. The
   dose unit's gate stays open through the whole partial run, because its
   24-stage pipeline is never empty at one shot in four cycles.
 * The L reaches a placer only through the OVERLAP obstruction. OpenROAD
   reads it into the block's master, but in a trial its placement check
   (``check_placement``) did not report even a block placed inside the L,
-  and no OpenROAD placer has been tried with it. A placer that ignores OVERLAP shapes sees the
-  bounding box, and then the short-range correction block must be placed
+  and no OpenROAD placer has been tried with it. A placer that ignores
+  OVERLAP shapes sees the bounding box, and then the short-range correction block must be placed
   in the notch as a fixed instance, (152.604, 93.15) to (254.34, 169.56) in
   the block's coordinates, with that overlap of the two boxes waived.
 * In ``fec_shift.sdc``, ``scan_en`` is held at the scan flops and not at its

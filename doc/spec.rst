@@ -33,10 +33,10 @@ describes how the block meets that contract. A bit-exact reference model of
 the arithmetic comes with the design, and the testbench checks every output
 against it.
 
-The RTL and the outline are frozen, and the whole sign-off run on commit
-2c45bf5, rebuilt from an empty build folder, ended in SIGNOFF PASS (run
-record "Sign-off of the frozen design"). The measured figures are collected
-in `Sizes and margins`_.
+The RTL and the outline are frozen. Release 1.0 was rebuilt from an empty
+build folder on commit eac4ac1, and its whole sign-off run ended in
+SIGNOFF PASS (run record "Release 1.0 sign-off"). The measured figures
+are collected in `Sizes and margins`_.
 
 Data flow and units
 -------------------
@@ -485,29 +485,32 @@ after its inputs, and the enable one edge later.
 Power is measured at TT on three testbench runs and counts standard cells
 only. It is taken after the first map, so reset and start-up are left out.
 The figures below come from the final netlist with the TT parasitics that
-the sign-off run extracted (run record "Sign-off of the frozen design").
+the sign-off run extracted (run record "Release 1.0 sign-off").
 
 =============  ==============================================  ======================  =======================
 Workload       Stimulus                                        Target                  Measured
 =============  ==============================================  ======================  =======================
-Full load      Workload run                                    Reference               31.32 mW
-Partial load   Partial run, one shot every four cycles and     At most 40% of full     11.14 mW, 35.6% of full
+Full load      Workload run                                    Reference               31.42 mW
+Partial load   Partial run, one shot every four cycles and     At most 40% of full     11.28 mW, 35.9% of full
                one tile every four map periods
-Idle           Idle run, no records and ``out_ready`` high     At most 15% of full     0.653 mW, 2.1% of full
+Idle           Idle run, no records and ``out_ready`` high     At most 15% of full     0.716 mW, 2.3% of full
 =============  ==============================================  ======================  =======================
 
 Idle power is mostly the clock tree above the unit gates, which runs freely.
 The dose unit's gate stays open through the whole partial run, because at
 one shot in four cycles its 24-stage pipeline is never empty, so partial
-load keeps only 4.4 points of margin. With the SRAMs the workload run takes
-65.2 mW at TT (sign-off). The SRAMs' share of that comes from their typical
-views and is an estimate.
+load keeps only 4.1 points of margin. With the SRAMs the workload run takes
+65.3 mW at TT in the sign-off command's power check and 57.3 mW in the own
+check. The SRAMs' share of that comes from their typical views and is an
+estimate.
 
-LVT is the base flavour, for the flops and the clock tree. SLVT is kept to
-the paths that need it and must stay at or below 35% of cells. RVT may replace
-LVT off the critical paths to cut leakage. SLVT is 4.9% of the cells after
-synthesis (commit 472fe64) and 3.2% of the 59,257 cells of the final
-netlist (run record "Sign-off of the frozen design").
+LVT is the base flavour, for the flops. The clock tree's buffers and the
+clock gates are SLVT, which cuts the insertion delay by a sixth for about
+0.1 mW of leakage. Elsewhere SLVT is kept to the paths that need it, and it
+must stay at or below 35% of cells. RVT may replace LVT off the critical
+paths to cut leakage. SLVT is 4.9% of the cells after synthesis (commit
+472fe64) and 9.0% of the 55,886 standard cells of the final netlist (run
+record "Release 1.0 sign-off").
 
 Floorplan
 ---------
@@ -595,7 +598,7 @@ straps, with the chip's pitch taken as 40 um for each rail. The macros count
 2.0 mW per 256x128, 1.2 mW per 256x64 and 1.0 mW for the register file,
 13.4 mW in all. Static IR drop must stay at or below 3% of the supply on
 each rail. Sign-off measures 1.09% on VDD and 0.93% on VSS (run record
-"Sign-off of the frozen design").
+"Release 1.0 sign-off").
 
 Test and scan
 -------------
@@ -603,8 +606,8 @@ Test and scan
 The block has full scan in 12 chains of about equal length, shifted at
 100 MHz. The scan ports stand in the RTL with ``scan_out`` tied low. The
 flops are swapped for scan flops after the floorplan, and the chains are
-stitched by location after the first global placement, each starting and
-ending on the left edge. The SRAMs are not in the chains. ``scan_en`` is
+stitched by location after the first global placement and again in clock
+tree order after the clock tree, each starting and ending on the left edge. The SRAMs are not in the chains. ``scan_en`` is
 also the test enable of every clock gate, so every gate is open during
 shift. This covers the gates that synthesis infers as well as the
 instantiated ones, because the scan swap stage connects each inferred gate's
@@ -616,8 +619,8 @@ Sizes and margins
 
 The estimates below were made before the first synthesis. Each measured
 figure names the run or commit it comes from. The figures of the routed
-layout come from the sign-off of commit 2c45bf5 (run record "Sign-off of the
-frozen design"), and the project's own checks on its final netlist.
+layout come from the release 1.0 sign-off of commit eac4ac1 (run record
+"Release 1.0 sign-off"), and the project's own checks on its final netlist.
 
 The RTL and the outline were frozen together in commit ae08f93. After the
 freeze the outline never grows, and an RTL change needs a reason from a
@@ -721,32 +724,32 @@ select, runs through its fan-out buffers and ends after the 36-bit add.
 Routed timing and layout
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The routed figures below are those of the sign-off of commit 2c45bf5
-(run record "Sign-off of the frozen design"), with extracted parasitics.
+The routed figures below are those of the release 1.0 sign-off of commit
+eac4ac1 (run record "Release 1.0 sign-off"), with extracted parasitics.
 
 =============================================  ===============  ==========================
 Figure                                         Limit            Sign-off
 =============================================  ===============  ==========================
-Setup, func, SS                                At least 0       +29.0 ps
-Hold, func and shift, FF                       At least 0       +3.8 ps
-Hold, func and shift, SS                       At least 0       +9.8 ps
-Setup, shift, SS                               At least 0       +5,552 ps
-Clock latency, SS and FF                                        353 ps and 209 ps
-Clock skew, SS                                                  38 ps
+Setup, func, SS                                At least 0       +29.3 ps
+Hold, func and shift, FF                       At least 0       +3.7 ps
+Hold, func and shift, SS                       At least 0       +12.8 ps
+Setup, shift, SS                               At least 0       +5,570 ps
+Mean clock arrival at port registers, SS, FF                    293 ps and 187 ps
+Clock skew, SS                                                  28 ps
 Port registers from the mean clock arrival     47 ps            16 ps
 Clock-pin slew, TT                             60 ps            42 ps
 Global-route overflow and router markers       0                0 and 0
 DRC in the judged rules                        0                0
 LVS                                            Clean            Clean
 Static IR drop, VDD and VSS                    3%               1.09% and 0.93%
-Placed cells, without fill and taps                             59,257
-Standard-cell area                                              10,768 um2
-Wire length                                                     458,110 um
-Hold buffers                                                    3,743
+Standard cells, without fill, decap and taps                    55,886
+Standard-cell area                                              10,461 um2
+Wire length                                                     458,625 um
+Hold buffers                                                    746
 =============================================  ===============  ==========================
 
-Of the 3,743 hold buffers 495 sit at SRAM inputs and 2,548 on scan inputs
-(see `Scan chains`_).
+Of the 746 hold buffers 310 sit at SRAM inputs and 134 on scan inputs
+(``scripts/hold_buffers.py``, see `Scan chains`_).
 
 SRAM timing
 ~~~~~~~~~~~
@@ -759,8 +762,7 @@ while an LVT flop gives only about 30 to 45 ps of clock-to-output at FF
 under light loads, so every input needs a hold buffer. The inputs are
 5 x 138 on the 256x128 macros, 2 x 74 on the 256x64 macros and 144 on the
 register file, 982 in all, and the outline counts one hold buffer for each.
-In the routed block 495 hold buffers sit at SRAM inputs (sign-off of commit
-2c45bf5). Every figure here rests on the SRAMs' typical view, so it is an
+In the routed block 310 hold buffers sit at SRAM inputs (release 1.0). Every figure here rests on the SRAMs' typical view, so it is an
 estimate.
 
 Outline and utilization
@@ -784,16 +786,15 @@ rounded up to two rows, 169.56 um.
 In the table below the sizing column gives the cell and flop counts of the
 synthesized netlist (commit 472fe64) and the other figures of the first
 placement at 12 lanes (commit 02baec6 flow). The last column gives the
-frozen design as signed off on commit 2c45bf5 (run record "Sign-off of the
-frozen design").
+design of release 1.0 (run record "Release 1.0 sign-off").
 
 ===============================  ===============  ==================  ==================
 Figure                           Estimate         Sizing              Frozen design
 ===============================  ===============  ==================  ==================
-Standard cells                   about 50,000     50,449              59,257
+Standard cells                   about 50,000     50,449              55,886
 Flops                            about 12,500     15,473              15,473
-Standard-cell area               8,600 um2        9,816.9 um2         10,768 um2
-Hold buffers                     about 1,000      982, 71.6 um2       3,743
+Standard-cell area               8,600 um2        9,816.9 um2         10,461 um2
+Hold buffers                     about 1,000      982, 71.6 um2       746
 Macro area                       8,708 um2        8,707.8 um2         8,707.8 um2
 Core area                        32,280 um2       34,441.3 um2        34,441.3 um2
 H x W                            162 x 243 um     169.56 x 254.34 um  169.56 x 254.34 um
@@ -802,9 +803,9 @@ Utilization over the L           54%              54.0%               55.3%
 ===============================  ===============  ==================  ==================
 
 In the sizing column the standard-cell area counts every flop at scan-flop
-area, and the hold buffers are counted apart. The frozen design's cells are
-the placed cells without fill and taps, with the clock tree and the hold
-buffers. Its utilization is that of the placed design, from the floorplan
+area, and the hold buffers are counted apart. The released design's cells
+are the standard cells without fill, decap and taps, with the clock tree and
+the hold buffers. Its utilization is that of the placed design, from the floorplan
 check.
 
 Scan chains
@@ -819,9 +820,14 @@ inverted at ``scan_out``.
 
 The chains are stitched by location after the first global placement, before
 the clock tree exists. Consecutive flops of a chain then often sit on
-different gate branches, and 2,548 of the routed block's 3,743 hold buffers
-sit on scan inputs (run record "Sign-off of the frozen design"). A restitch
-after the clock tree is open (see `Known limits`_).
+different gate branches. With that order alone 2,603 of run 7's 3,743 hold
+buffers sat on scan inputs. After the clock tree the chains are therefore
+stitched again in the same 12 bands, in tree order: flops under one clock
+leaf stay together, leaves under one branch follow each other, and a hop
+over 20 um gets a buffer. 12,941 of the 15,461 shift hops then stay within
+one leaf, and 134 of the routed block's 746 hold buffers sit on scan inputs
+(run record "Scan order along the clock tree, a protected scan_en tree and
+an SLVT clock tree").
 
 Flops behind gates
 ~~~~~~~~~~~~~~~~~~
@@ -834,7 +840,7 @@ however, also infers gates below
 the free clock for the registers that load under an enable, such as the
 skid buffers and the status FIFO. The measured share is 99.8% at 12 lanes
 (run record "Trial synthesis and the lane count") and 99.8% on the final
-netlist (run record "Sign-off of the frozen design").
+netlist (run record "Release 1.0 sign-off").
 
 Verification plan
 -----------------
@@ -932,7 +938,7 @@ Timing, power, IR drop and the layout checks are covered by sign-off.
 On the final netlist of the sign-off run the scan shift simulation passes
 through all 12 chains, and the four-state simulation passes with no unknown
 ``in_ready``, ``out_valid`` or ``out_kind`` after reset (run record
-"Sign-off of the frozen design").
+"Release 1.0 sign-off").
 
 Known limits
 ------------
@@ -941,17 +947,11 @@ Known limits
   through them, and their power, is an estimate.
 * At 12 lanes a map takes 4,369 cycles. That meets the goal scaled to 16
   lanes (3,277 against 3,600) but not 3,600 cycles in absolute terms.
-* The chains are stitched before the clock tree, which costs about 2,500
-  hold buffers on scan inputs. A restitch after the tree was tried (run
-  record "Scan restitch after the clock tree"). It saved 2,269 hold buffers,
-  but it tied ``scan_out`` straight to functional flop outputs and failed
-  sign-off's structure, electrical and equivalence checks, so it was taken
-  out.
 * Three mutants keep a clock gate open or change a reset value that no port
   shows. Only the clock gate checks catch them, and those run in the second
   bench, which the sign-off command does not count at a release. The main
   bench alone catches 28 of 30 mutants and 19 of 20 in control logic (run
   record "Idle-gate assertions").
-* Partial-load power has 4.4 points of margin against its 40% limit. The
+* Partial-load power has 4.1 points of margin against its 40% limit. The
   dose unit's gate stays open through the whole partial run, because its
   24-stage pipeline is never empty at one shot in four cycles.

@@ -13,44 +13,54 @@ the short-range correction block.
 
 ![Routed block](doc/layout.png)
 
-The picture shows the routed block (made by `make doc/layout.png`): the four
+The picture shows the routed block of release 1.0 (made by `make doc/layout.png`): the four
 tile-store SRAMs against the top edge, the map SRAMs and the shot-queue
 register file at the inner corner, the row-pass SRAM against the right edge,
 and the notch at the upper right.
 
-## Targets and results
+## Release 1.0
 
-The block is signed off: the whole sign-off run on commit 178569e, rebuilt
-from an empty build folder with the hand-off views, ended in SIGNOFF PASS
-(run record `runs/007-signoff-with-views.rst`, figures in
-`runs/signoff.csv`), as did run 5 on commit 2c45bf5 with the same netlist. All figures
-below come from that run and from the project's own checks on its final
-netlist, unless the row names another run.
+This is release 1.0 of the block. Every figure below comes from the release
+run: commit eac4ac1, rebuilt from an empty build folder with `make signoff
+SIGNOFF_FLAGS=--record`, whose whole sign-off ended in SIGNOFF PASS (run
+record `runs/010-release-1.0.rst`, figures in `runs/signoff.csv`), and from
+the project's own checks on its final netlist, which all passed. The release
+notes (`doc/release_notes.rst`) list the hand-off set, and the integration
+notes (`doc/integration.rst`) tell the chip team how to use it.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup, func, SS (0.63 V, 100 C), 5% OCV | slack >= 0 | +29.0 ps | sign-off |
-| Hold, func and shift, FF | slack >= 0 | +3.8 ps | sign-off |
-| Setup, shift (10 ns), SS | slack >= 0 | +5,552 ps | sign-off |
+| Setup, func, SS (0.63 V, 100 C), 5% OCV | slack >= 0 | +29.3 ps | sign-off |
+| Hold, func and shift, FF | slack >= 0 | +3.7 ps | sign-off |
+| Setup, shift (10 ns), SS | slack >= 0 | +5,570 ps | sign-off |
 | Port registers from the mean clock arrival | 5% of the period | 16 ps | sign-off |
 | Clock-pin slew at TT | 60 ps | 42 ps | sign-off |
 | Map rate, scaled to 16 lanes | 3,600 cycles | 3,277 (4,369 at 12 lanes) | bench, workload run |
 | Shot rate in a burst | 99 per 100 cycles | 100 | bench, burst run |
-| SLVT share of cells | 35% | 3.2% | own check, final netlist |
-| Flops behind clock gates | 90% | 99.8% | own check, final netlist |
-| Idle power, share of full load (TT) | 15% | 2.1% | own check, extracted parasitics |
-| Partial-load power, share of full load (TT) | 40% | 35.6% | own check, extracted parasitics |
+| Outline, bounding box | 43,126 um2 | 43,126 um2 | sign-off |
+| SLVT share of cells | 35% | 9.0% | own check |
+| Flops behind clock gates | 90% | 99.8% | own check |
+| Idle power, share of full load (TT) | 15% | 2.3% | own check |
+| Partial-load power, share of full load (TT) | 40% | 35.9% | own check |
 | Static IR drop per rail | 3% | 1.09% VDD, 0.93% VSS | sign-off |
-| Synthesized cells | about 50,000 | 50,449 | synthesis, commit 472fe64 |
-| Utilization over the L at first placement | 54% | 54.0% sizing, 55.3% placed | floorplan check |
 | DRC and router markers | 0 | 0 and 0 | sign-off |
 | Coverage, lines and branches | 90% | 100% and 100% | sign-off |
-| Mutants caught | 85% and 70% | 93.3% and 90% | sign-off |
+| Mutants caught, all and control logic | 85% and 70% | 100% and 100% (93.3% and 95% by the main bench alone) | sign-off |
 
-Power of the workload run at TT is 65.2 mW with the SRAMs (sign-off), of
-which 31.3 mW are standard cells (own check). The SRAMs have only a typical
-timing view, so every figure on a path through them, and their power, is an
-estimate.
+Power at TT for the three workloads, from the own power check with the
+release run's extracted TT parasitics (standard cells; the clock tree and
+leakage are part of it; the SRAMs from their typical views, an estimate):
+
+| Workload | Standard cells | Of full load | Clock tree | Leakage | SRAMs (estimate) |
+|---|---|---|---|---|---|
+| Full load (workload run) | 31.42 mW | 100% | 11.87 mW | 0.164 mW | 25.89 mW |
+| Partial load | 11.28 mW | 35.9% | 5.20 mW | 0.180 mW | 13.83 mW |
+| Idle | 0.716 mW | 2.3% | 0.595 mW | 0.201 mW | 1.03 mW |
+
+The clock tree reaches the port registers after a mean of 293 ps at SS and
+187 ps at FF, with 28 ps of skew (sign-off). The routed block has 746 hold
+buffers, 134 of them on scan inputs and 310 at SRAM inputs, and 55,886
+standard cells without fill, decap and taps (own reports).
 
 ## What is closed and what is open
 
@@ -59,34 +69,49 @@ The RTL is frozen, and so is the outline: a bounding box of 254.34 x
 of 34,441.3 um2 (commit ae08f93). After the freeze the outline never grows,
 and an RTL change needs a reason from a report, a review or a failing test.
 
-Closed: the whole sign-off (SIGNOFF PASS), with function, coverage and
-mutants, equivalence of the synthesized, placed and final netlists with the
-RTL, setup and hold in both modes at SS and FF, clock, port, slew and
-capacitance checks, placement, routing, DRC, LVS, grid and IR drop, and
-every project target above.
+Closed in release 1.0:
+
+- The whole sign-off (SIGNOFF PASS), with function, coverage and mutants,
+  equivalence, setup and hold in both modes at SS and FF, clock, port, slew
+  and capacitance checks, placement, routing, DRC, LVS, grid and IR drop,
+  and every project target above.
+- The scan chains are stitched again in clock tree order after the tree,
+  each `scan_out` with its port buffer. Hold buffers fell from 3,743 to 746,
+  and from 2,603 to 134 on scan inputs, and the scan shift simulation passes
+  through all 12 chains (`runs/009-scan-order-and-clock-tree.rst`).
+- The scan_en buffer tree is kept out of repair by every stage after the
+  stitch, and the floorplan and scan check holds the placed design to it.
+- The clock tree is SLVT without the trunk buffer: the mean arrival at the
+  port registers fell from 353 to 293 ps at SS, and `make layout-reports`
+  shows where the insertion delay goes.
+- The testbench checks every unit clock gate's enable after idle and after
+  reset, which catches the three mutants that survived before
+  (`runs/008-idle-gate-assertions.rst`), and a twelfth run shows that one
+  record never raises two statuses (design review R13).
+- The abstract describes the L as OVERLAP rectangles, with the layer in a
+  technology supplement, and both stand-alone SDCs are timed in OpenSTA
+  through every port. The read-back check holds both.
 
 Open:
 
-- The hand-off views (`make views`: netlist, LEF, Liberty at SS and FF,
-  SPEF, stand-alone SDC per mode) are built and read back, but the LEF's
-  SIZE is the bounding box, since the kit's technology LEF has no OVERLAP
-  layer, and the shift SDC's reference register sits behind a clock gate,
-  which OpenSTA cannot time through with the test enable held at 1
-  (`doc/integration.rst`).
-- The scan chains are stitched by location before the clock tree, so 2,548 of
-  the 3,743 hold buffers sit on scan inputs. A restitch after the tree saved
-  2,269 of them but failed sign-off's structure, electrical and equivalence
-  checks, and was taken out (`runs/006-scan-restitch.rst`).
-- Partial-load power has 4.4 points of margin, because the dose unit's
-  clock gate stays open through the whole partial run.
-- Three mutants survive (24, 28 and 110) that only keep a clock gate open or
-  change a reset value that no port can show, and a fourth (102) is set
-  aside by the sign-off command's rule (`runs/003-mutants-and-gate-level.rst`).
 - The SRAMs have a typical timing view only, so paths through them and their
   power are estimates.
 - At 12 lanes a map takes 4,369 cycles, which meets the goal scaled to 16
   lanes but not 3,600 cycles in absolute terms. The specification accepts 12
   to 18 lanes.
+- No chip placer has been tried with the OVERLAP outline, and OpenROAD's
+  placement check did not report a block placed inside the L. Until the
+  chip's placer is known to honour it, the neighbour goes into the notch as
+  a fixed instance (`doc/integration.rst`, Known limits).
+- `fec_shift.sdc` holds `scan_en` at the scan flops, not at its port, since
+  OpenSTA passes no clock edge through a clock gate held open by its test
+  enable. A chip that holds `scan_en` at its own port leaves the block's
+  gated registers untimed in its flat shift timing.
+- The clock gate checks run in a second bench, which the sign-off command
+  counts in a normal run but not under `--release`. The main bench alone
+  catches 28 of 30 mutants and 19 of 20 in control logic.
+- Partial-load power has 4.1 points of margin, because the dose unit's clock
+  gate stays open through the whole partial run.
 
 ## Building and testing
 
@@ -101,10 +126,14 @@ equivalence of the placed netlist with the RTL, early sign-off on the placed
 DEF, the floorplan and scan check, and the scan shift and four-state
 simulations of the placed netlist. It takes about 12 minutes on 15 cores.
 
-`make signoff` rebuilds everything from a clean checkout to GDS, runs the
-whole sign-off and then the project's own checks (scan shift and four-state
-runs on the final netlist, cell shares, power on three workloads, floorplan
-check). `make help` lists the other targets.
+`make signoff` rebuilds everything from a clean checkout to GDS and the
+hand-off views, runs the whole sign-off and then the project's own checks
+(scan shift and four-state runs on the final netlist, cell shares, power on
+three workloads, the floorplan and scan check, and the hold-buffer and clock
+latency reports). Synthesis and each layout stage depend on the content of
+their sources, not on their dates, so a new checkout over a kept build
+folder redoes only the stages whose inputs changed. `make help` lists the
+other targets.
 
 The project needs the installed sign-off command `signoff`, which judges
 the design against the limits in `signoff/fec.limits.toml`, and the tools
@@ -118,7 +147,7 @@ kit is read where it lies under `$FLOW_HOME/platforms/asap7`.
 |---|---|
 | `rtl/` | SystemVerilog of the block, one module per file, top `fec` |
 | `macros/` | Behavioural models of the three SRAM macros |
-| `tb/` | Self-checking testbench, eleven runs |
+| `tb/` | Self-checking testbench, twelve runs, and its clock gate checks |
 | `model/` | Bit-exact reference model and the case generator |
 | `tests/` | Generated cases, unit benches, scan and four-state benches |
 | `constraints/` | SDC of the `func` and `shift` modes |
