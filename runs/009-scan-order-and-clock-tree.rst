@@ -28,13 +28,34 @@ Run 6 failed structure, electrical and equivalence because its stage tied
 each ``scan_out`` port straight to the net of the chain's last flop output,
 which also feeds the lane logic. Its ``chain_tail`` procedure followed the
 port back through the port buffer only when the buffer's input net had a
-single load, and otherwise moved the port itself. With the port on a
-functional net, the netlist joins the two (``assign scan_out[0] = _007156_``),
-and a check that removes the scan outputs from a copy of the netlist takes
-the functional net with them, which leaves its loads free. Nine chains ended
-that way, and we take the 85 register differences to be the loads of those
-nine flop outputs. The run did not keep the failing netlist, so this was not
-traced net by net, but the fixed stage passes the same check.
+single load, and otherwise moved the port itself. To find the cause of the
+register differences we ran run 6's stage again, in a scratch copy, on this
+run's placement and tree, took it to GDS and ran the three checks on it:
+
+.. code-block:: text
+
+    FAIL  structure    5 of 6 items passed, 22 s
+            fail drivers: 9 nets with drivers that can fight not listed under [[allow]] what = "drivers": scan_out[0], ...
+    FAIL  equiv        5 of 6 items passed, 200 s
+            fail registers: 69 of 15477 registers' next states differ from the synthesised netlist: ...
+    FAIL  electrical   12 of 13 items passed, 304 s
+            fail port_buffers: 9 ports meet logic with no buffer or pad between: scan_out[0], ...
+
+The final DEF shows why. Nine ports moved onto functional nets, and the
+nets they left, still driven by the old port buffers, kept the ports' names:
+
+.. code-block:: text
+
+    - scan_out[0] + NET _007156_ + DIRECTION OUTPUT + USE SIGNAL
+    - scan_out[0] ( output4424 Y ) + USE SIGNAL ;
+
+A reader that joins a pin to the net of its name then finds the flop output
+``_007156_`` and the old port buffer both driving ``scan_out[0]``, which is
+the fight that structure reports. 25 of the 69 registers lie in the
+combinational fan-out of the nine functional nets. The other 44, product
+and partial-sum registers of the same lanes, lie neither there nor in the
+fan-out of the old port buffers' inputs, and we did not trace them further.
+The number differs from run 6's 85 because the layout differs.
 
 The stage now always moves the input of the port buffer that the clock tree
 stage gives every ``scan_out``, and stops if there is none. It also records,
