@@ -89,6 +89,8 @@ Known limits
 * The clock gate checks, which catch mutants 24, 28 and 110, run in a second
   bench. The sign-off command counts it in a normal run but not under
   ``--release``, where the main bench alone catches 93.3% of all mutants and
-  95% of those in control logic, still above the bars.
+  95% of those in control logic, still above the bars, and mutants 24, 28
+  and 110 survive. The sign-off command under ``--release`` also ended in
+  SIGNOFF PASS on the same build (commit 8613dbb).
 * Partial-load power has 4.1 points of margin, because the dose unit's clock
   gate stays open through the whole partial run.

@@ -104,8 +104,25 @@ from their Liberty and the configured macro power in its own way.
 CI (``.ci/run`` with an empty HOME) passed on a clean clone of the same
 commit in 9 minutes 19 seconds.
 
-Not run: the sign-off command with ``--release``, under which the second
-bench does not count. Its notes above give the main bench alone 93.3% and
-95% of the mutants, above the bars of 85% and 70%, and 100% of lines and
-branches. The DRC deck ran on 89 of the die's 442 windows, as the command
-draws them.
+After the documents were brought to the release, the sign-off command ran
+once more under ``--release`` on the same build, at commit 8613dbb, whose
+later commits touch only documents and run records. It took 22 minutes and
+also ended in SIGNOFF PASS, now with the record check comparing every
+figure against ``runs/signoff.csv`` (18 of 18). Under the release bars only
+the main bench counts, which leaves three mutants alive:
+
+.. code-block:: text
+
+    PASS  mutants      2 of 2 items passed, 1320 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS fec: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    mutants all 93.333 % (at least 85), 28 of 30 caught (0 others proved equivalent)
+    mutants control 95 % (at least 70), 19 of 20 caught (5 others proved equivalent, 1 set aside)
+      note survivor 24 (all): rtl/fec_conv_sequencer.sv:224: u_conv.u_sequencer.release_stage_q stuck at 1 ...
+      note survivor 28 (all): rtl/fec_conv_sequencer.sv:539: 'assign busy = run_q' stuck at 1 ...
+      note survivor 110 (control): rtl/fec_ingress.sv:213: bit 0 of a constant inverted in 'if (reset) begin' ...
+
+The clock gate checks of the second bench catch all three (run 8), but the
+sign-off command does not let a bench reach inside the design, so they
+cannot move into the main bench. The DRC deck ran on 89 of the die's 442
+windows in both runs, as the command draws them.

@@ -108,8 +108,10 @@ Open:
   enable. A chip that holds `scan_en` at its own port leaves the block's
   gated registers untimed in its flat shift timing.
 - The clock gate checks run in a second bench, which the sign-off command
-  counts in a normal run but not under `--release`. The main bench alone
-  catches 28 of 30 mutants and 19 of 20 in control logic.
+  counts in a normal run but not under `--release`. Under `--release` the
+  main bench alone catches 28 of 30 mutants and 19 of 20 in control logic,
+  which still passes the bars (SIGNOFF PASS on commit 8613dbb, run 10),
+  and mutants 24, 28 and 110 survive there.
 - Partial-load power has 4.1 points of margin, because the dose unit's clock
   gate stays open through the whole partial run.
 
