@@ -19,10 +19,11 @@ No.  Record                             Commit     Stage reached   WNS      TNS 
 8    008-idle-gate-assertions           a3b86e1    function        n/a      n/a      n/a       n/a       n/a      n/a       n/a
 9    009-scan-order-and-clock-tree      13b60cc    sign-off, FAIL  +29.3    0        +3.7      0         0        10,461    746
 10   010-release-1.0                    eac4ac1    SIGNOFF PASS    +29.3    0        +3.7      0         0        10,461    746
+11   010-release-1.0 (--release)        8613dbb    SIGNOFF PASS    +29.3    0        +3.7      0         0        10,461    746
 ===  =================================  =========  ==============  =======  =======  ========  ========  =======  ========  ============
 
 Run 6's slack and hold are the flow's own figures, since its sign-off run
 was stopped after three failed checks. Run 9 failed only the record check,
 because its cell area differs from the one recorded in run 7. Run 3's slack is that of the placed 12-lane design (worst path from the
 lanes' ``product_first_q`` into the 36-bit accumulate loop), with ideal
-clocks and estimated parasitics. Run 10 is release 1.0.
+clocks and estimated parasitics. Run 10 is release 1.0, and run 11 the same build under the release bars.
