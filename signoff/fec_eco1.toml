@@ -1,0 +1,42 @@
+include = ["signoff/fec_eco1.limits.toml", "signoff/fec.sources.toml"]
+design = "eco/design.json"
+
+[files]
+synth = "build/eco/synth/fec.v"
+def = "build/eco/layout/final.def"
+gds = "build/eco/layout/final.gds"
+
+# modes
+
+[[mode]]
+name = "func"
+sdc = ["constraints/fec_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fec_shift.sdc"]
+
+# macros with the project's own behavioural models
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.sv"]
+
+# scan
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain flops after the floorplan, and the chains are stitched after global placement"
+
+[power]
+workload = "test=workload"
