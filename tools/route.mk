@@ -6,22 +6,25 @@ KLAYOUT ?= klayout
 OPENROAD ?= openroad
 ROUTE_CONSTRAINTS := constraints/fec_func.sdc constraints/fec_shift.sdc
 
-$(LAYOUT_DIR)/cts.odb: $(call content,flow/cts.tcl $(LAYOUT_SETTINGS) $(ROUTE_CONSTRAINTS)) $(LAYOUT_DIR)/place_detail.odb
+# Steps that only the router serves, which the stage scripts call as procs
+ROUTER_STEPS := tools/router_steps.tcl
+
+$(LAYOUT_DIR)/cts.odb: $(call content,flow/cts.tcl $(LAYOUT_SETTINGS) $(ROUTER_STEPS) $(ROUTE_CONSTRAINTS)) $(LAYOUT_DIR)/place_detail.odb
 	$(call layout_stage,cts)
 
 $(LAYOUT_DIR)/scan_restitch.odb: $(call content,flow/scan_restitch.tcl $(LAYOUT_SETTINGS)) $(LAYOUT_DIR)/cts.odb
 	$(call layout_stage,scan_restitch)
 
-$(LAYOUT_DIR)/repair_post_cts.odb: $(call content,flow/repair_post_cts.tcl $(LAYOUT_SETTINGS) $(ROUTE_CONSTRAINTS)) $(LAYOUT_DIR)/scan_restitch.odb
+$(LAYOUT_DIR)/repair_post_cts.odb: $(call content,flow/repair_post_cts.tcl $(LAYOUT_SETTINGS) $(ROUTER_STEPS) $(ROUTE_CONSTRAINTS)) $(LAYOUT_DIR)/scan_restitch.odb
 	$(call layout_stage,repair_post_cts)
 
-$(LAYOUT_DIR)/route_global.odb: $(call content,flow/route_global.tcl $(LAYOUT_SETTINGS) $(ROUTE_CONSTRAINTS)) $(LAYOUT_DIR)/repair_post_cts.odb
+$(LAYOUT_DIR)/route_global.odb: $(call content,flow/route_global.tcl $(LAYOUT_SETTINGS) $(ROUTER_STEPS) $(ROUTE_CONSTRAINTS)) $(LAYOUT_DIR)/repair_post_cts.odb
 	$(call layout_stage,route_global)
 
-$(LAYOUT_DIR)/route_detail.odb: $(call content,flow/route_detail.tcl $(LAYOUT_SETTINGS) $(ROUTE_CONSTRAINTS)) $(LAYOUT_DIR)/route_global.odb
+$(LAYOUT_DIR)/route_detail.odb: $(call content,flow/route_detail.tcl $(LAYOUT_SETTINGS) $(ROUTER_STEPS) $(ROUTE_CONSTRAINTS)) $(LAYOUT_DIR)/route_global.odb
 	$(call layout_stage,route_detail)
 
-$(LAYOUT_DIR)/eco.odb: $(call content,flow/eco.tcl $(LAYOUT_SETTINGS) $(ROUTE_CONSTRAINTS)) $(LAYOUT_DIR)/route_detail.odb
+$(LAYOUT_DIR)/eco.odb: $(call content,flow/eco.tcl $(LAYOUT_SETTINGS) $(ROUTER_STEPS) $(ROUTE_CONSTRAINTS)) $(LAYOUT_DIR)/route_detail.odb
 	$(call layout_stage,eco)
 
 $(LAYOUT_DIR)/final.odb: $(call content,flow/finish.tcl $(LAYOUT_SETTINGS)) $(LAYOUT_DIR)/eco.odb
