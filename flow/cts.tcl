@@ -1,6 +1,7 @@
 # Clock tree from a root at the centre of the L, with the unit gates beside it
 
 source [file join [file dirname [info script]] settings.tcl]
+source $project_dir/tools/router_steps.tcl
 
 read_scene_stage place_detail
 define_scenes
@@ -139,9 +140,10 @@ set_dont_touch $unit_gates
 detailed_placement
 
 # Tree
+# The router's tree builder, held to the skew and slew bounds of the
+# settings and barred from copying the clock gates
 estimate_parasitics -placement
-clock_tree_synthesis -root_buf $clock_gate_buffer -buf_list $clock_buffers \
-  -max_skew $clock_max_skew -max_slew $clock_max_slew -no_gate_clones
+router_build_clock_tree $clock_gate_buffer $clock_buffers $clock_max_skew $clock_max_slew
 global_connect
 detailed_placement
 check_placement -verbose

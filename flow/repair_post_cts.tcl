@@ -1,6 +1,7 @@
 # Repair behind the tree: setup at SS, hold at SS and FF, in both modes
 
 source [file join [file dirname [info script]] settings.tcl]
+source $project_dir/tools/router_steps.tcl
 
 # Constraints against the tree
 # With the tree built, the port delays count from the mean clock arrival
@@ -22,8 +23,9 @@ repair_timing -setup
 puts "after setup repair\n[report_scenes]"
 
 # Hold
+# The router's hold repair, which mends only the clear misses
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin_tree -hold_missed_only
+router_repair_missed_hold $hold_margin_tree
 set_dont_use $hold_cells
 puts "after hold repair\n[report_scenes]"
 
@@ -45,9 +47,9 @@ set handle [open $timing w]
 puts $handle [report_scenes]
 puts $handle "hold buffers $hold_buffers"
 close $handle
-tee -quiet -file $timing -append {report_checks -path_delay max -group_path_count 5 -scene func_slow -format full_clock_expanded -digits 1}
-tee -quiet -file $timing -append {report_checks -path_delay min -group_path_count 5 -scene func_fast -format full_clock_expanded -digits 1}
-tee -quiet -file $timing -append {report_checks -path_delay min -group_path_count 5 -scene shift_fast -format full_clock_expanded -digits 1}
+tee -quiet -file $timing -append {report_checks -path_delay max -group_path_count 5 -scenes func_slow -format full_clock_expanded -digits 1}
+tee -quiet -file $timing -append {report_checks -path_delay min -group_path_count 5 -scenes func_fast -format full_clock_expanded -digits 1}
+tee -quiet -file $timing -append {report_checks -path_delay min -group_path_count 5 -scenes shift_fast -format full_clock_expanded -digits 1}
 tee -quiet -file $timing -append {report_check_types -max_slew -max_capacitance -max_fanout -violators}
 tee -quiet -file $timing -append {report_design_area}
 puts "hold buffers $hold_buffers"

@@ -1,6 +1,7 @@
 # Global route, timing on its wires, and repair
 
 source [file join [file dirname [info script]] settings.tcl]
+source $project_dir/tools/router_steps.tcl
 
 read_scene_stage repair_post_cts
 set ::clock_tree_built 1
@@ -54,7 +55,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin_global -hold_missed_only
+router_repair_missed_hold $hold_margin_global
 set_dont_use $hold_cells
 detailed_placement
 global_route -end_incremental -verbose
@@ -72,8 +73,8 @@ puts $handle [report_scenes]
 close $handle
 tee -quiet -file $timing -append {report_tns -digits 1}
 tee -quiet -file $timing -append {report_tns -min -digits 1}
-tee -quiet -file $timing -append {report_checks -path_delay max -group_path_count 10 -scene func_slow -format full_clock_expanded -digits 1}
-tee -quiet -file $timing -append {report_checks -path_delay min -group_path_count 5 -scene func_fast -format full_clock_expanded -digits 1}
-tee -quiet -file $timing -append {report_checks -path_delay min -group_path_count 5 -scene shift_fast -format full_clock_expanded -digits 1}
+tee -quiet -file $timing -append {report_checks -path_delay max -group_path_count 10 -scenes func_slow -format full_clock_expanded -digits 1}
+tee -quiet -file $timing -append {report_checks -path_delay min -group_path_count 5 -scenes func_fast -format full_clock_expanded -digits 1}
+tee -quiet -file $timing -append {report_checks -path_delay min -group_path_count 5 -scenes shift_fast -format full_clock_expanded -digits 1}
 tee -quiet -file $timing -append {report_check_types -max_slew -max_capacitance -max_fanout -violators}
 tee -quiet -file $timing -append {report_design_area}
