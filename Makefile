@@ -18,7 +18,7 @@ include tools/views.mk
 .PHONY: help ci cases model-test conv-test dose-test bench function early signoff own-checks
 
 help:
-	@echo "make ci          what CI runs: model, unit benches, function checks, flow to placement, equivalence, early sign-off, floorplan check"
+	@echo "make ci          what CI runs: command inventory, model, unit benches, function checks, flow to placement, equivalence, early sign-off, floorplan check"
 	@echo "make function    sign-off function checks (lock, design, bench, coverage, mutants)"
 	@echo "make synth       synthesis into build/synth"
 	@echo "make place       layout through detailed placement into build/layout"
@@ -52,7 +52,7 @@ function:
 early: $(LAYOUT_DIR)/place_detail.def
 	$(SIGNOFF) run signoff/fec.toml --early $< -j $(SIGNOFF_JOBS) --out build/signoff/early
 
-ci: model-test conv-test dose-test function place eq-place early check_floorplan scan-test xprop-test
+ci: command-inventory model-test conv-test dose-test function place eq-place early check_floorplan scan-test xprop-test
 
 # Whole sign-off and the project's own checks on the final layout
 # Every check runs, and the target fails at the end if any of them failed.

@@ -121,12 +121,13 @@ The test command, which CI runs from a clean checkout, is
 
     make ci
 
-It runs the reference model's tests, the convolver bench at 12, 16 and 18
-lanes, the dose unit bench, the sign-off function checks (bench, coverage,
-mutants), synthesis and the layout flow through detailed placement, the
-equivalence of the placed netlist with the RTL, early sign-off on the placed
-DEF, the floorplan and scan check, and the scan shift and four-state
-simulations of the placed netlist. It takes about 12 minutes on 15 cores.
+It runs the command inventory of the layout scripts, the reference model's
+tests, the convolver bench at 12, 16 and 18 lanes, the dose unit bench, the
+sign-off function checks (bench, coverage, mutants), synthesis and the
+layout flow through detailed placement, the equivalence of the placed
+netlist with the RTL, early sign-off on the placed DEF, the floorplan and
+scan check, and the scan shift and four-state simulations of the placed
+netlist. It takes about 12 minutes on 15 cores.
 
 `make signoff` rebuilds everything from a clean checkout to GDS and the
 hand-off views, runs the whole sign-off and then the project's own checks
