@@ -44,3 +44,10 @@ proc router_check_routes {drc_report} {
 proc router_check_wiring {} {
   return [check_wiring]
 }
+
+# Clock tree on the given nets alone, balanced through the gates below
+# them, with the same bounds and no copies of the clock gates
+proc router_build_clock_subtree {nets root_buffer buffers max_skew max_slew} {
+  clock_tree_synthesis -clk_nets $nets -root_buf $root_buffer -buf_list $buffers \
+    -max_skew $max_skew -max_slew $max_slew -no_gate_clones
+}
