@@ -136,7 +136,7 @@ index 7601a0a..579b297 100644
          end
      end
 diff --git a/rtl/fec_dose_divider.sv b/rtl/fec_dose_divider.sv
-index cf7041f..f8d83fd 100644
+index cf7041f..1a3f028 100644
 --- a/rtl/fec_dose_divider.sv
 +++ b/rtl/fec_dose_divider.sv
 @@ -2,10 +2,13 @@
@@ -153,7 +153,14 @@ index cf7041f..f8d83fd 100644
      input  logic        advance,
      input  logic        in_valid,
      input  logic [32:0] numerator,
-@@ -28,6 +31,8 @@ module fec_dose_divider (
+@@ -21,13 +24,12 @@ module fec_dose_divider (
+     localparam int STEPS = 16;
+ 
+     logic        valid_q     [STEPS];
+-    logic        saturate_q  [STEPS];
+-    logic [32:0] remainder_q [STEPS];
+-    logic [32:0] divisor_q   [STEPS];
+ 
      logic        last_guard;
      logic        last_sticky;
  
@@ -162,21 +169,41 @@ index cf7041f..f8d83fd 100644
      logic        final_valid_q;
      logic        final_saturate_q;
      logic [15:0] final_quotient_q;
-@@ -47,6 +52,8 @@ module fec_dose_divider (
+@@ -46,7 +48,12 @@ module fec_dose_divider (
+         /* verilator lint_on UNUSEDSIGNAL */
          logic        quotient_bit;
          logic [32:0] remainder_next;
++        logic        saturate_q;
++        logic [32:0] remainder_q;
++        logic [32:0] divisor_q;
          logic [step:0] quotient_q;
 +        logic        stage_enable;
 +        logic        stage_clk;
  
          if (step == 0) begin : gen_first
              assign valid_in = in_valid;
-@@ -72,8 +79,18 @@ module fec_dose_divider (
+@@ -55,9 +62,9 @@ module fec_dose_divider (
+             assign divisor_in = denominator;
+         end else begin : gen_next
+             assign valid_in = valid_q[step - 1];
+-            assign saturate_in = saturate_q[step - 1];
+-            assign remainder_in = remainder_q[step - 1];
+-            assign divisor_in = divisor_q[step - 1];
++            assign saturate_in = gen_step[step - 1].saturate_q;
++            assign remainder_in = gen_step[step - 1].remainder_q;
++            assign divisor_in = gen_step[step - 1].divisor_q;
+         end
+ 
+         assign difference = {1'b0, remainder_in, 1'b0} - {2'b00, divisor_in};
+@@ -72,23 +79,33 @@ module fec_dose_divider (
              end
          end
  
 -        always_ff @(posedge clk) begin
 -            if (advance && valid_in) begin
+-                saturate_q[step] <= saturate_in;
+-                remainder_q[step] <= remainder_next;
+-                divisor_q[step] <= divisor_in;
 +        // Stage gate
 +        assign stage_enable = advance && valid_in;
 +
@@ -189,10 +216,10 @@ index cf7041f..f8d83fd 100644
 +
 +        always_ff @(posedge stage_clk) begin
 +            if (stage_enable) begin
-                 saturate_q[step] <= saturate_in;
-                 remainder_q[step] <= remainder_next;
-                 divisor_q[step] <= divisor_in;
-@@ -81,14 +98,14 @@ module fec_dose_divider (
++                saturate_q <= saturate_in;
++                remainder_q <= remainder_next;
++                divisor_q <= divisor_in;
+             end
          end
  
          if (step == 0) begin : gen_first_bit
@@ -211,12 +238,26 @@ index cf7041f..f8d83fd 100644
                      quotient_q <= {gen_step[step - 1].quotient_q, quotient_bit};
                  end
              end
-@@ -111,8 +128,17 @@ module fec_dose_divider (
+@@ -99,9 +116,9 @@ module fec_dose_divider (
+     // The remainder after the guard step is zero exactly when twice the last
+     // remainder equals the divisor, or when the last remainder is zero and the
+     // guard bit is clear, so the sticky bit does not wait for the subtraction.
+-    assign last_guard = {remainder_q[STEPS - 1], 1'b0} >= {1'b0, divisor_q[STEPS - 1]};
+-    assign last_sticky = last_guard ? ({remainder_q[STEPS - 1], 1'b0} != {1'b0, divisor_q[STEPS - 1]})
+-                                    : (remainder_q[STEPS - 1] != 33'd0);
++    assign last_guard = {gen_step[STEPS - 1].remainder_q, 1'b0} >= {1'b0, gen_step[STEPS - 1].divisor_q};
++    assign last_sticky = last_guard ? ({gen_step[STEPS - 1].remainder_q, 1'b0} != {1'b0, gen_step[STEPS - 1].divisor_q})
++                                    : (gen_step[STEPS - 1].remainder_q != 33'd0);
+ 
+     always_ff @(posedge clk) begin
+         if (reset) begin
+@@ -111,9 +128,18 @@ module fec_dose_divider (
          end
      end
  
 -    always_ff @(posedge clk) begin
 -        if (advance && valid_q[STEPS - 1]) begin
+-            final_saturate_q <= saturate_q[STEPS - 1];
 +    assign final_enable = advance && valid_q[STEPS - 1];
 +
 +    fec_clock_gate u_final_gate (
@@ -228,9 +269,10 @@ index cf7041f..f8d83fd 100644
 +
 +    always_ff @(posedge final_clk) begin
 +        if (final_enable) begin
-             final_saturate_q <= saturate_q[STEPS - 1];
++            final_saturate_q <= gen_step[STEPS - 1].saturate_q;
              final_quotient_q <= gen_step[STEPS - 1].quotient_q;
              final_guard_q <= last_guard;
+             final_sticky_q <= last_sticky;
 diff --git a/rtl/fec_dose_products.sv b/rtl/fec_dose_products.sv
 index cd25b1a..d908635 100644
 --- a/rtl/fec_dose_products.sv
