@@ -2,6 +2,9 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 
+if {[info exists ::env(LAYOUT)]} {
+  set build_dir [file normalize $::env(LAYOUT)]
+}
 set stage place_detail
 if {[info exists ::env(STAGE)]} {
   set stage $::env(STAGE)

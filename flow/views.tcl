@@ -3,7 +3,14 @@
 source [file join [file dirname [info script]] settings.tcl]
 set_thread_count 4
 
+# The ECO's views come from its own layout folder into a folder of their own
+if {[info exists ::env(LAYOUT)]} {
+  set build_dir [file normalize $::env(LAYOUT)]
+}
 set views_dir $project_dir/build/views
+if {[info exists ::env(VIEWS)]} {
+  set views_dir [file normalize $::env(VIEWS)]
+}
 set work_dir $views_dir/work
 file mkdir $views_dir $work_dir
 

@@ -14,6 +14,9 @@ if {[info exists ::env(CHECK_MODE)]} {
   set timing_mode $::env(CHECK_MODE)
 }
 set def_file $build_dir/final.def
+if {[info exists ::env(DEF)]} {
+  set def_file [file normalize $::env(DEF)]
+}
 set corners {SS FF}
 set clock_port core_clk
 set block_layers {M1 M2 M3 M4 M5 M6 M7}
