@@ -14,8 +14,9 @@ include tools/route.mk
 include tools/sim.mk
 include tools/power.mk
 include tools/views.mk
+include tools/eco.mk
 
-.PHONY: help ci cases model-test conv-test dose-test bench function early signoff own-checks
+.PHONY: help ci cases model-test conv-test dose-test bench function eco-function early signoff own-checks
 
 help:
 	@echo "make ci          what CI runs: command inventory, model, unit benches, function checks, flow to placement, equivalence, early sign-off, floorplan check"
@@ -26,7 +27,11 @@ help:
 	@echo "make early       early sign-off on the placed DEF"
 	@echo "make final       layout to GDS: clock tree, routing, ECO, fill, GDS, picture"
 	@echo "make views       hand-off views: netlist, LEF, Liberty at SS and FF, SPEF, SDC per mode"
-	@echo "make signoff     everything from a clean checkout to GDS, the whole sign-off and the project's own checks"
+	@echo "make eco-final   ECO 1 on the released layout: patched RTL, its synthesis, the ECO stage, GDS, picture"
+	@echo "make eco-views   hand-off views of ECO 1's layout, read back and held to the release's LEF"
+	@echo "make eco-signoff the whole sign-off of ECO 1 and its own checks, after make signoff's release part"
+	@echo "make signoff     everything from a clean checkout to GDS, release 1.0.1 and ECO 1, each with the whole"
+	@echo "                 sign-off and the project's own checks"
 	@echo "                 (SIGNOFF_FLAGS=--record writes the sign-off figures to runs/signoff.csv)"
 	@echo "make layout-reports  hold buffers and clock insertion delay of the final layout"
 
@@ -52,17 +57,23 @@ function:
 early: $(LAYOUT_DIR)/place_detail.def
 	$(SIGNOFF) run signoff/fec.toml --early $< -j $(SIGNOFF_JOBS) --out build/signoff/early
 
-ci: command-inventory model-test conv-test dose-test function place eq-place early check_floorplan scan-test xprop-test
+# Function checks of ECO 1's configuration on the patched RTL
+eco-function: eco-src
+	$(SIGNOFF) run signoff/fec_eco1.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/eco_function
+
+ci: command-inventory model-test conv-test dose-test function eco-function place eq-place early check_floorplan scan-test xprop-test
 
 # Whole sign-off and the project's own checks on the final layout
 # Every check runs, and the target fails at the end if any of them failed.
 FINAL_NETLIST := $(LAYOUT_DIR)/final.v
 SIGNOFF_OUT := build/signoff/fec
 
-signoff: final views
+signoff: final views eco-final eco-views
 	status=0; \
 	$(SIGNOFF) run signoff/fec.toml -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(SIGNOFF) run signoff/fec_eco1.toml -j 8 $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory eco-own-checks || status=1; \
 	exit $$status
 
 own-checks: final
@@ -74,6 +85,44 @@ own-checks: final
 	$(MAKE) --no-print-directory check_floorplan || status=1; \
 	$(MAKE) --no-print-directory layout-reports || status=1; \
 	exit $$status
+
+# ECO 1's own checks: the same as the release's on the ECO's layout, its
+# power targets against the release's power, and its equivalence with the
+# patched RTL
+ECO_NETLIST := $(ECO_LAYOUT)/final.v
+ECO_POWER_DIR := $(ECO_DIR)/power
+ECO_PARTIAL_GOAL := 33
+
+eco-own-checks: eco-final
+	status=0; \
+	$(MAKE) --no-print-directory scan-test GATE_NETLIST=$(ECO_NETLIST) SCAN_DIR=build/verif/scan_eco1 || status=1; \
+	$(MAKE) --no-print-directory xprop-test GATE_NETLIST=$(ECO_NETLIST) XPROP_DIR=build/verif/xprop_eco1 || status=1; \
+	$(MAKE) --no-print-directory cell-shares NETLIST=$(ECO_NETLIST) || status=1; \
+	$(MAKE) --no-print-directory power NETLIST=$(ECO_NETLIST) SPEF=$(wildcard $(ECO_SIGNOFF_OUT)/parasitics/TT.spef) \
+	  POWER_DIR=$(ECO_POWER_DIR) || status=1; \
+	$(MAKE) --no-print-directory eco-power-check || status=1; \
+	$(MAKE) --no-print-directory eco-layout-reports || status=1; \
+	$(MAKE) --no-print-directory eq-eco || status=1; \
+	exit $$status
+
+.PHONY: eco-signoff eco-own-checks eco-power-check eco-layout-reports
+eco-signoff: eco-final eco-views
+	status=0; \
+	$(SIGNOFF) run signoff/fec_eco1.toml -j 8 $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory eco-own-checks || status=1; \
+	exit $$status
+
+eco-power-check:
+	$(PYTHON) scripts/eco_power_check.py build/power/final/power.txt $(ECO_POWER_DIR)/final/power.txt \
+	  --partial-goal $(ECO_PARTIAL_GOAL) | tee $(ECO_POWER_DIR)/eco_power_check.txt
+
+eco-layout-reports: eco-final
+	$(PYTHON) scripts/hold_buffers.py $(ECO_NETLIST) | tee $(ECO_LAYOUT)/reports/hold_buffers.txt
+	test -r $(ECO_SIGNOFF_OUT)/parasitics/SS.spef || { echo "eco-layout-reports: no SS parasitics from sign-off"; exit 1; }
+	DEF=$(ECO_LAYOUT)/final.def SPEF=$(ECO_SIGNOFF_OUT)/parasitics/SS.spef OUTPUT=$(ECO_LAYOUT)/reports/clock_latency.txt \
+	  $(OPENROAD) -no_init -exit scripts/clock_latency.tcl > $(ECO_LOGS)/clock_latency.log 2>&1 \
+	  || { tail -n 20 $(ECO_LOGS)/clock_latency.log; exit 1; }
+	head -n 12 $(ECO_LAYOUT)/reports/clock_latency.txt
 
 # Hold buffers and clock insertion delay of the final layout, as reports
 .PHONY: layout-reports

@@ -1,0 +1,74 @@
+#!/usr/bin/env python3
+"""ECO 1's own power targets, from the power tables of the release and of the ECO."""
+
+import argparse
+import re
+import sys
+
+ROW = re.compile(
+    r"^(workload|partial|idle)\s+\d+ to \d+ \(\d+\)\s+"
+    r"([\d.]+)\s+([\d.]+)\s+([\d.]+)\s+([\d.]+)\s+([\d.]+)\s+([\d.]+)\s+([\d.]+)\s+([\d.]+)\s*$"
+)
+RUNS = ("workload", "partial", "idle")
+
+
+class Failure(Exception):
+    pass
+
+
+def standard_cell_power(path):
+    """{run: standard-cell mW} of a power table."""
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        raise Failure(f"cannot read {path}: {error}")
+    found = {}
+    for line in lines:
+        match = ROW.match(line)
+        if match:
+            found[match.group(1)] = float(match.group(7))
+    missing = [run for run in RUNS if run not in found]
+    if missing:
+        raise Failure(f"{path} has no row for {', '.join(missing)}")
+    return found
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("release", help="power table of the release")
+    parser.add_argument("eco", help="power table of the ECO")
+    parser.add_argument("--partial-goal", type=float, required=True, help="largest partial-load share of full load, %%")
+    arguments = parser.parse_args()
+
+    try:
+        before = standard_cell_power(arguments.release)
+        after = standard_cell_power(arguments.eco)
+    except Failure as error:
+        sys.exit(f"eco_power_check: FAIL, {error}")
+
+    print("Standard-cell power at TT (mW), release and ECO")
+    print(f"{'run':<10}{'release':>10}{'ECO':>10}{'change':>10}")
+    for run in RUNS:
+        print(f"{run:<10}{before[run]:>10.3f}{after[run]:>10.3f}{after[run] - before[run]:>+10.3f}")
+
+    failures = []
+    share_before = 100.0 * before["partial"] / before["workload"]
+    share_after = 100.0 * after["partial"] / after["workload"]
+    verdict = "met" if share_after <= arguments.partial_goal else "missed"
+    print(f"partial: {share_after:.1f}% of the ECO's full load (release {share_before:.1f}%), "
+          f"goal at most {arguments.partial_goal:.0f}%, {verdict}")
+    if verdict == "missed":
+        failures.append("partial share")
+    for run in ("workload", "idle"):
+        verdict = "met" if after[run] <= before[run] else "missed"
+        print(f"{run}: {after[run]:.3f} mW against the release's {before[run]:.3f} mW, no higher, {verdict}")
+        if verdict == "missed":
+            failures.append(run)
+
+    if failures:
+        sys.exit(f"eco_power_check: FAIL, missed {', '.join(failures)}")
+    print("eco_power_check: all targets met")
+
+
+if __name__ == "__main__":
+    main()
