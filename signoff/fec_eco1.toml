@@ -47,7 +47,13 @@ start = "build/layout/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
   "clk*__016306_",
-  "u_dose.*",
+  "u_dose.*_gate.u_cell",
+  # the dose unit's flops left on the unit clock
+  "u_dose.*valid_q*",
+  "u_dose.slot_used_q*",
+  "u_dose.slot_ready_q*",
+  "u_dose.release_pending_q*",
+  "u_dose.issue_buffer_q*",
   "eco1_*",
   # the dose unit's register-level gates, clockgate$_106 to clockgate$_525
   "clockgate$_106", "clockgate$_107", "clockgate$_108", "clockgate$_109", "clockgate$_110", "clockgate$_111", "clockgate$_112", "clockgate$_113",
@@ -108,4 +114,5 @@ reason = """The ECO takes out the 85 buffers of the dose unit's gate (u_dose.u_c
 and the tree builder builds that tree again under the same names. Its 24 new gates (u_dose.*_gate) and the \
 buffers below them (eco1_*) are added. The dose unit's 420 register-level gates, which synthesis numbered \
 clockgate$_106 to clockgate$_525, and its flops left on the unit clock now take their clock from the new gates \
-or the rebuilt tree. Every other cell keeps its place and every other clock net its cells and sinks."""
+or the rebuilt tree, and so do its 38 flops left on the unit clock (valid bits, slot flags, release and \
+issue registers). Every other cell keeps its place and every other clock net its cells and sinks."""
