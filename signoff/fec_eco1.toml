@@ -40,3 +40,24 @@ reason = "scan flops replace the plain flops after the floorplan, and the chains
 
 [power]
 workload = "test=workload"
+
+# The clock gate checks bind into the design, which the main bench must not
+# do, so they run in this second bench of the same top, for coverage and
+# mutants. Its check file is the patched copy, with the stage gate checks.
+[[extra_bench]]
+top = "fec_tb"
+files = ["tb/fec_tb.sv", "build/eco/src/tb/fec_gate_checks.sv"]
+plusargs = [
+  "+test=workload +gate_checks",
+  "+test=partial +gate_checks",
+  "+test=idle +gate_checks",
+  "+test=burst +gate_checks",
+  "+test=config +gate_checks",
+  "+test=groups +gate_checks",
+  "+test=status +gate_checks",
+  "+test=reset +gate_checks",
+  "+test=framing +gate_checks",
+  "+test=extremes +gate_checks",
+  "+test=stalls +gate_checks",
+  "+test=fatal +gate_checks"
+]
