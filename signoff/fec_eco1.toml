@@ -41,6 +41,27 @@ reason = "scan flops replace the plain flops after the floorplan, and the chains
 [power]
 workload = "test=workload"
 
+# The clock gate checks bind into the design, which the main bench must not
+# do, so they run in this second bench of the same top, for coverage and
+# mutants. Its check file is the patched copy, with the stage gate checks.
+[[extra_bench]]
+top = "fec_tb"
+files = ["tb/fec_tb.sv", "build/eco/src/tb/fec_gate_checks.sv"]
+plusargs = [
+  "+test=workload +gate_checks",
+  "+test=partial +gate_checks",
+  "+test=idle +gate_checks",
+  "+test=burst +gate_checks",
+  "+test=config +gate_checks",
+  "+test=groups +gate_checks",
+  "+test=status +gate_checks",
+  "+test=reset +gate_checks",
+  "+test=framing +gate_checks",
+  "+test=extremes +gate_checks",
+  "+test=stalls +gate_checks",
+  "+test=fatal +gate_checks"
+]
+
 # ECO 1 starts from the routed database of release 1.0.1
 [frozen]
 start = "build/layout/final.def"
@@ -113,6 +134,6 @@ except = [
 reason = """The ECO takes out the 85 buffers of the dose unit's gate (u_dose.u_clock_gate, output net _016306_), \
 and the tree builder builds that tree again under the same names. Its 24 new gates (u_dose.*_gate) and the \
 buffers below them (eco1_*) are added. The dose unit's 420 register-level gates, which synthesis numbered \
-clockgate$_106 to clockgate$_525, and its flops left on the unit clock now take their clock from the new gates \
-or the rebuilt tree, and so do its 38 flops left on the unit clock (valid bits, slot flags, release and \
+clockgate$_106 to clockgate$_525, now take their clock from the new gates or the rebuilt tree, and so do \
+its 38 flops left on the unit clock (valid bits, slot flags, release and \
 issue registers). Every other cell keeps its place and every other clock net its cells and sinks."""
