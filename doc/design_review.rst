@@ -8,7 +8,10 @@ now carry, and the test or run that covers it. R1 to R10 were found before
 design work started, and R11 and R12 were found later by reading the plan
 again. R13 was raised by a second review of the plan after sign-off. Its
 case does not fail on the design, so the row gives the reason and the run
-that shows it.
+that shows it. R14 to R18 come from the review of the plan for ECO 1, the
+stage gates in the dose unit (FEC block specification, Stage gates in the
+dose unit), which the reviewer worked through with only the requirements
+and that plan.
 
 .. list-table::
    :header-rows: 1
@@ -168,3 +171,59 @@ that shows it.
        holds it while the FIFO is full.
      - Fatal run, once with the FIFO full before the beat and once with one
        entry left for it, and the model's test of one status per record
+   * - R14
+     - The plan's estimate of partial load, 32.9% of full load, does not
+       follow from its own figures. It divides by the release's full load,
+       although the plan says that full load falls, and it charges the
+       rebuilt tree only by its sink count, although the trunk from the unit
+       gate out to the dose unit stays. Worked at full load with the same
+       method, partial load comes to 33.1 to 33.4%.
+     - Moderate
+     - The ECO's own power check measures all three workloads on the ECO's
+       layout and judges the share against the ECO's own full load. It
+       measured 33.8%, so the goal of 33% is missed and listed, and the
+       specification gives the cause with figures. The limit of 40% holds.
+     - ECO power check (``make eco-own-checks``)
+   * - R15
+     - The 24 new gates have no idle or reset bounds. A stage gate left on
+       ``advance`` alone opens in every cycle without a stall. No function
+       or equivalence check sees that, since a wider enable loses no load.
+     - Minor
+     - Every new gate has N = 0 and R = 0, and the patched clock gate checks
+       hold each gate to them and count its openings against the shots that
+       pass it.
+     - Second bench of the ECO's sign-off configuration
+   * - R16
+     - If the rebuilt tree clocks the flops left on the unit clock earlier
+       than the register-level gates behind the new gates, the enable of such
+       a gate changes inside its hold window. At about 20 ps a level the
+       slack is -8 ps, and a gate that latches 0 drops a stage's load, which
+       corrupts an isolated shot silently.
+     - Minor
+     - The tree builder builds the unit tree again and balances through the
+       new gates. At SS the flops left on the unit clock arrive at a mean of
+       325 ps and those behind the new gates at 335 ps. Sign-off times the
+       clock gating checks in both modes at SS and FF.
+     - Sign-off slack of the ECO, and the scan shift simulation on the ECO's
+       netlist
+   * - R17
+     - The slot gate's enable comes from the queue pop decision, and the
+       output and spare gates' enables from ``shot_ready`` of egress. Those
+       launches do not move with the dose unit's tree, so the plan's claim
+       of one or two gates after a unit-clock flop is wrong for them, and
+       their slack is not stated.
+     - Minor
+     - The plan names the three paths, and the ECO stage reports their setup
+       and hold slack.
+     - ECO stage timing report (``eco1_timing.txt``) and sign-off slack
+   * - R18
+     - The script works on release 1.0.1, but the cause and the estimate use
+       release 1.0's counts (85 buffers, 420 gates, 38 flops). If 1.0.1 had
+       changed the dose unit's tree, both would be wrong.
+     - Minor
+     - Release 1.0.1's layout is byte for byte that of release 1.0. The ECO
+       stage finds the tree by query from the unit gate, and the patch data
+       script stops when a sink clocks registers of two gates or a register
+       is missing from the layout.
+     - Release 1.0.1 rebuild (checksums of ``final.def`` and ``final.v``)
+       and the ECO stage's log

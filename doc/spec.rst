@@ -35,8 +35,13 @@ against it.
 
 The RTL and the outline are frozen. Release 1.0 was rebuilt from an empty
 build folder on commit eac4ac1, and its whole sign-off run ended in
-SIGNOFF PASS (run record "Release 1.0 sign-off"). The measured figures
-are collected in `Sizes and margins`_.
+SIGNOFF PASS (run record "Release 1.0 sign-off"). Release 1.0.1 moved the
+router's own commands out of the layout scripts and left the layout as it
+was. Release 1.1 is release 1.0.1 with ECO 1, which adds stage gates to the
+dose unit (`Stage gates in the dose unit (ECO 1)`_). Its RTL change is a
+patch to the frozen RTL, and its layout change a script on the routed
+database of release 1.0.1. The measured figures are collected in `Sizes and
+margins`_.
 
 Data flow and units
 -------------------
@@ -484,22 +489,26 @@ after its inputs, and the enable one edge later.
 
 Power is measured at TT on three testbench runs and counts standard cells
 only. It is taken after the first map, so reset and start-up are left out.
-The figures below come from the final netlist with the TT parasitics that
-the sign-off run extracted (run record "Release 1.0 sign-off").
+The figures below come from the final netlists with the TT parasitics that
+their sign-off runs extracted (run records "Release 1.0 sign-off" and
+"Release 1.1 sign-off").
 
-=============  ==============================================  ======================  =======================
-Workload       Stimulus                                        Target                  Measured
-=============  ==============================================  ======================  =======================
-Full load      Workload run                                    Reference               31.42 mW
-Partial load   Partial run, one shot every four cycles and     At most 40% of full     11.28 mW, 35.9% of full
-               one tile every four map periods
-Idle           Idle run, no records and ``out_ready`` high     At most 15% of full     0.716 mW, 2.3% of full
-=============  ==============================================  ======================  =======================
+=============  ==========================================  ====================  =================  =================
+Workload       Stimulus                                    Target                Release 1.0        Release 1.1
+=============  ==========================================  ====================  =================  =================
+Full load      Workload run                                Reference             31.42 mW           31.42 mW
+Partial load   Partial run, one shot every four cycles     At most 40% of full   11.28 mW, 35.9%    10.62 mW, 33.8%
+               and one tile every four map periods
+Idle           Idle run, no records and ``out_ready``      At most 15% of full   0.716 mW, 2.3%     0.716 mW, 2.3%
+               high
+=============  ==========================================  ====================  =================  =================
 
 Idle power is mostly the clock tree above the unit gates, which runs freely.
 The dose unit's gate stays open through the whole partial run, because at
-one shot in four cycles its 24-stage pipeline is never empty, so partial
-load keeps only 4.1 points of margin. With the SRAMs the workload run takes
+one shot in four cycles its 24-stage pipeline is never empty. In release
+1.0 that left partial load 4.1 points of margin. Release 1.1 adds gates
+below the dose unit's gate, which open only when their stage takes a shot,
+and partial load has 6.2 points of margin. With the SRAMs the workload run takes
 65.3 mW at TT in the sign-off command's power check and 57.3 mW in the own
 check. The SRAMs' share of that comes from their typical views and is an
 estimate.
@@ -511,6 +520,141 @@ must stay at or below 35% of cells. RVT may replace LVT off the critical
 paths to cut leakage. SLVT is 4.9% of the cells after synthesis (commit
 472fe64) and 9.0% of the 55,886 standard cells of the final netlist (run
 record "Release 1.0 sign-off").
+
+Stage gates in the dose unit (ECO 1)
+------------------------------------
+
+ECO 1 cuts the dose unit's clock power under partial load. It was made as
+a change to the routed database of release 1.0.1, by a script, and the
+released RTL and testbench stay as they are. The RTL change is the patch
+``eco/dose_stage_gates.patch``, which ``make`` applies to a copy.
+
+Cause
+~~~~~
+
+In the partial run of release 1.0 the dose unit draws 3.51 mW of the
+11.28 mW standard-cell total. That is 64% of its 5.47 mW at full load,
+although it sees a quarter of the shots. Its unit gate stays open in every
+cycle, since at one shot in four cycles some shot is always inside its 24
+stages. Below the gate, 85 tree buffers in four levels clock 420
+register-level gates and 38 flops, and those buffers and the gates' clock
+pins toggle in every cycle whether a stage takes a shot or not. The
+per-instance power of the release's runs gives the split.
+
+=================================================  =========  ========
+Cells below the dose unit's gate (release 1.0)     Full load  Partial
+=================================================  =========  ========
+85 tree buffers above the register-level gates     0.68 mW    0.99 mW
+420 register-level gates                           0.82 mW    0.64 mW
+27 buffers below the register-level gates          0.15 mW    0.06 mW
+=================================================  =========  ========
+
+The buffers draw more under partial load than under full load, because in
+the workload run the unit gate closes while the dose unit waits for maps.
+
+Change
+~~~~~~
+
+We add 24 gates between the unit gate and the register-level gates. Each
+gate's enable is the condition on which its registers already load, so a
+gate opens only in the cycles in which its registers can change, and the
+register-level gates below it see no clock in the other cycles.
+
+================================  ====================================  ==========================
+Gate                              Enable                                Registers
+================================  ====================================  ==========================
+``u_divider.gen_step[s]``         ``advance`` and the stage's input     Quotient, remainder,
+``.u_stage_gate`` (16)            valid                                 divisor and saturate of
+                                                                        stage s
+``u_divider.u_final_gate``        ``advance`` and ``valid_q[15]``       Last quotient, guard,
+                                                                        sticky and saturate
+``u_products.u_tree_gate``        ``advance`` and ``in_valid``          Carry-save sums
+``u_products.u_product_gate``     ``advance`` and ``tree_valid_q``      N and D
+``u_slot_gate``                   ``drain`` or ``allocate``             Slot dose, cell and
+                                                                        identifier
+``u_fill_gate``                   ``drain`` or ``lookup3_valid_q``      Slot exposure and theta
+``u_ring_gate``                   ``drain``                             Ring cells and identifiers
+``u_output_gate``                 Output entry load                     Output entry
+``u_spare_gate``                  Spare entry load                      Spare entry
+================================  ====================================  ==========================
+
+Every valid bit, the ring select, the slot flags, the lookup stages and the
+output buffer's flags stay on the unit clock, so every register that reset
+clears still sees every edge while ``reset_active`` holds the unit gate
+open. The registers behind the new gates hold data only and have no reset.
+Each gate's test enable is ``scan_en``, so scan shift reaches every flop as
+before, and the scan chains are not touched.
+
+The divider's stage registers move into their generate blocks, because an
+array written on 16 gated clocks is a memory to some readers and no longer
+a set of registers. In the layout they keep their released names
+(``remainder_q[s][b]`` stands for ``gen_step[s].remainder_q[b]``), and
+``eco/register_names.txt`` gives the rule.
+
+A new gate's enable is low whenever the unit is idle, and it is low from the
+first edge after reset clears the valid bits and flags, so each has N = 0
+and R = 0 in the terms of `Clock gating and power`_. The unit gate's own
+bounds do not change. The patched clock gate checks hold every new gate to
+these bounds and count its openings against the shots that pass it.
+
+Estimate and result
+~~~~~~~~~~~~~~~~~~~
+
+The estimate came from the release's partial run, per instance. It charged
+the rebuilt unit tree 2.16 uW for each of its 69 sinks, the moved gates'
+clock pins 0.87 uW at the rate of their new gate, and the new gates their
+own clock pins and outputs. It gave 10.34 mW for partial load, 32.9% of full
+load. The ECO's own power check measured 10.62 mW, 33.8%.
+
+===========================================  ==========  ==========
+Below the dose unit's gate, partial run      Release     ECO 1
+===========================================  ==========  ==========
+Unit tree buffers                            0.990 mW    0.262 mW
+Register-level gates                         0.638 mW    0.461 mW
+New gates                                    \-          0.114 mW
+Buffers below the new gates                  \-          0.104 mW
+Buffers below the register-level gates       0.063 mW    0.063 mW
+Total                                        1.692 mW    1.004 mW
+===========================================  ==========  ==========
+
+The estimate missed by 0.28 mW because the rebuilt unit tree costs more than
+its sink count says. Its 45 buffers still span the dose unit, since the 45
+sinks left on the unit clock (the valid bits of every stage, the slot and
+output flags and the ring select) lie all over it, and 34 of those buffers
+serve only these sinks, to hold them level with the flops behind the new
+gates. They draw 0.135 mW of the tree's 0.262 mW. The goal of 33% or less
+is therefore missed by 0.8 points. Within this fix, smaller gates or a tree
+without the balancing buffers would save under 0.15 mW and would give up
+the skew that keeps the hold repair small, so we left it at that. The
+requirement of 40% holds with 6.2 points to spare. Full load and idle power
+do not rise.
+
+Timing
+~~~~~~
+
+A new gate's enable comes from flops on the unit clock through one or two
+gates, except that the slot gate takes the queue pop decision and the
+output and spare gates take ``shot_ready`` from egress. The new gates are
+placed at the centre of the register-level gates that they drive. The tree
+builder builds the unit gate's tree again for the new gates and the 45 other
+sinks, and balances through the gates, so the flops behind the new gates and
+those left on the unit clock arrive within 45 ps of each other, close to the
+rest of the block.
+
+Layout
+~~~~~~
+
+The ECO stage works on the routed database of release 1.0.1. It takes out
+the fill and the 85 buffers of the unit gate's tree, adds the gates and the
+49 cells of their enable logic, copied from the netlist that synthesis makes
+of the patched RTL, and hangs each register-level gate on its new gate. A
+gate drives up to 12 register-level gates itself, and the ring, slot, fill
+and product tree gates drive theirs through 22 buffers in clusters of ten.
+The gates are ``ICGx4`` in SLVT, so that they add little insertion delay.
+New cells are placed with every other cell locked, the touched nets are
+routed again, and the release's routed repair, fill and GDS follow. Ports,
+pins, outline, placement and the rest of the clock tree are unchanged, as
+the sign-off configuration of the ECO checks.
 
 Floorplan
 ---------
