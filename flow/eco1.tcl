@@ -405,9 +405,8 @@ tee -quiet -file $timing -append {report_check_types -max_slew -max_capacitance 
 # Enables of the gates whose conditions come from outside the unit clock:
 # the queue pop decision and the shot_ready of egress
 foreach gate {u_dose.u_slot_gate.u_cell u_dose.u_output_gate.u_cell u_dose.u_spare_gate.u_cell} {
-  set enable [get_pins $gate/ENA]
-  tee -quiet -file $timing -append {report_checks -path_delay max -through $enable -scenes func_slow -digits 1}
-  tee -quiet -file $timing -append {report_checks -path_delay min -through $enable -scenes func_fast -digits 1}
+  tee -quiet -file $timing -append [list report_checks -path_delay max -to $gate/ENA -scenes func_slow -digits 1]
+  tee -quiet -file $timing -append [list report_checks -path_delay min -to $gate/ENA -scenes func_fast -digits 1]
 }
 puts "after the ECO\n[report_scenes]"
 latency_groups final
