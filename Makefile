@@ -114,7 +114,8 @@ eco-signoff: eco-final eco-views
 
 eco-power-check:
 	$(PYTHON) scripts/eco_power_check.py build/power/final/power.txt $(ECO_POWER_DIR)/final/power.txt \
-	  --partial-goal $(ECO_PARTIAL_GOAL) | tee $(ECO_POWER_DIR)/eco_power_check.txt
+	  --partial-goal $(ECO_PARTIAL_GOAL) --pending tb/pending > $(ECO_POWER_DIR)/eco_power_check.txt; \
+	  status=$$?; cat $(ECO_POWER_DIR)/eco_power_check.txt; exit $$status
 
 eco-layout-reports: eco-final
 	$(PYTHON) scripts/hold_buffers.py $(ECO_NETLIST) | tee $(ECO_LAYOUT)/reports/hold_buffers.txt
@@ -133,7 +134,7 @@ layout-reports: final
 	  > $(LAYOUT_LOGS)/clock_latency.log 2>&1 || { tail -n 20 $(LAYOUT_LOGS)/clock_latency.log; exit 1; }
 	head -n 12 $(LAYOUT_DIR)/reports/clock_latency.txt
 
-# Small picture of the routed block for the README
-doc/layout.png: flow/picture.tcl $(LAYOUT_DIR)/final.def
-	STAGE=final IMAGE=$@ WIDTH=720 QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/picture.tcl \
-	  > $(LAYOUT_LOGS)/readme_picture.log 2>&1 || { tail -n 30 $(LAYOUT_LOGS)/readme_picture.log; exit 1; }
+# Small picture of the routed block of release 1.1 for the README
+doc/layout.png: flow/picture.tcl $(ECO_LAYOUT)/final.def
+	LAYOUT=$(ECO_LAYOUT) STAGE=final IMAGE=$@ WIDTH=720 QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/picture.tcl \
+	  > $(ECO_LOGS)/readme_picture.log 2>&1 || { tail -n 30 $(ECO_LOGS)/readme_picture.log; exit 1; }
