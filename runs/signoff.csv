@@ -15,3 +15,19 @@ fec,setup_slack_ns,0.029343
 fec,synth_cells,50449
 fec,timed_endpoints,68306
 fec,wire_length_um,458625
+fec_eco1,bench_lanes,12
+fec_eco1,bench_map_cycles,4369
+fec_eco1,bench_shot_rate_pct,100
+fec_eco1,cell_area_um2,10473.3
+fec_eco1,core_area_um2,42214.9
+fec_eco1,die_area_um2,43125.9
+fec_eco1,excepted_endpoints,0
+fec_eco1,exceptions,2
+fec_eco1,hold_slack_ns,0.003694
+fec_eco1,map_cycles_at_16_lanes,3276.75
+fec_eco1,period_ns,0.941
+fec_eco1,power_mw,65.3397
+fec_eco1,setup_slack_ns,0.029376
+fec_eco1,synth_cells,50460
+fec_eco1,timed_endpoints,68354
+fec_eco1,wire_length_um,459867
