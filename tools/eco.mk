@@ -87,6 +87,7 @@ eq-eco: $(ECO_LAYOUT)/final.v $(ECO_DIR)/synth/fec.v
 	GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) \
 	  EXTRA_LIBRARIES="$(KIT_LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib" \
 	  IGNORED_CELLS="TAPCELL_ASAP7_75t_L $(foreach flavour,L R SL,$(foreach cell,DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5,$(cell)_ASAP7_75t_$(flavour)))" \
+	  RENAMES=eco/register_names.txt \
 	  sh tools/eqcheck/prove.sh eco1 $(ECO_LAYOUT)/final.v $(ECO_DIR)/synth
 
 .PHONY: eco-src eco-synth eco-final eco-views eq-eco eco-function

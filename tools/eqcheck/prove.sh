@@ -1,6 +1,7 @@
 #!/bin/sh
 # Equivalence of a netlist with the RTL: prove.sh NAME NETLIST SYNTH_DIR
-# EXTRA_LIBRARIES adds Liberty files, IGNORED_CELLS names cells without a function.
+# EXTRA_LIBRARIES adds Liberty files, IGNORED_CELLS names cells without a function,
+# RENAMES a file of register name rules for a patched RTL.
 set -eu
 name=$1
 netlist=$2
@@ -21,6 +22,12 @@ $gatesyn ref --top fec $libraries --remove-port scan_out \
 
 # Candidate and hints
 python3 tools/eqcheck/drop_outputs.py "$netlist" "$run/in/net.v" fec scan_out
+
+# Registers that a patch renamed take their patched names in the copy,
+# as RENAMES (released name rules) and the synthesized netlist give them.
+if [ -n "${RENAMES:-}" ]; then
+  python3 tools/eqcheck/rename_registers.py "$run/in/net.v" "$run/in/net.v" "$RENAMES" "$synth/fec.v"
+fi
 cp -r "$synth/hints" "$run/in/hints"
 
 # Job
