@@ -16,20 +16,44 @@ with a commit come from the run of that commit.
 
 The RTL and the outline are frozen (commit ae08f93, "Freeze the outline at
 254.34 x 169.56 um with the RTL"). After the freeze the outline never grows,
-and an RTL change needs a reason from a report, a review or a failing test.
-These notes describe release 1.0. Its whole sign-off run on commit
-eac4ac1, rebuilt from an empty build folder, ended in SIGNOFF PASS (run
-record "Release 1.0 sign-off"). Figures marked sign-off below come from that
-run, and figures marked own checks from the project's checks on its final
-netlist, with the parasitics that the sign-off run extracted.
+and an RTL change comes as a patch, with a reason from a report, a review or
+a failing test. These notes describe release 1.1, which is release 1.0.1
+with ECO 1 (FEC block specification, Stage gates in the dose unit). Both
+were rebuilt from an empty build folder on commit dee00d8, and both whole
+sign-off runs ended in SIGNOFF PASS (run record "Release 1.1 sign-off"). Figures marked sign-off
+below come from those runs, and figures marked own checks from the
+project's checks on each final netlist, with the parasitics that its
+sign-off run extracted. Where a figure did not change from release 1.0, the
+release 1.0 run gave it too.
+
+Changes in release 1.1
+----------------------
+
+Release 1.0.1 changed only how the layout scripts call the router; its
+layout, and every view made from it, is byte for byte that of release 1.0.
+ECO 1 adds 24 clock gates inside the dose unit and builds the dose unit's
+clock tree below its gate again. For the chip this means:
+
+* The LEF and the technology supplement are unchanged, and so are the
+  outline, the pins, the power grid and the scan chains.
+* The netlist, the Liberty models and the SPEF are new. They come from the
+  ECO's database, in ``build/eco/views``.
+* The port timing moved by a few ps (`Port timing`_), and the mean clock
+  arrival at the port registers rose from 293 to 296 ps at SS.
+* Partial-load power fell from 11.28 to 10.62 mW at TT; full load and idle
+  did not change (`Power and IR drop`_).
+* The function at the ports is unchanged. The ECO's netlist is proved equal
+  to the patched RTL, and the locked testbench passes on it.
 
 Hand-off set
 ------------
 
-The layout flow writes the routed database and the GDS. ``make views``
-writes the other views from the routed database into ``build/views``. It
-runs ``flow/views.tcl`` in the router once for each set of views, each in a
-session of its own: the netlist, abstract, technology supplement and
+The layout flow writes the routed database and the GDS, and the ECO stage
+writes release 1.1's into ``build/eco/layout``. ``make eco-views`` writes the
+other views of release 1.1 from its routed database into
+``build/eco/views``, as ``make views`` does for release 1.0.1 into
+``build/views``. Each runs ``flow/views.tcl`` in the router once for each
+set of views, each in a session of its own: the netlist, abstract, technology supplement and
 parasitics first, then the SDC of each mode, then the Liberty model of each
 corner. ``scripts/check_views.tcl`` then reads every view back in OpenROAD
 and holds it to the netlist's ports.
@@ -37,8 +61,8 @@ and holds it to the netlist's ports.
 ===================  ====================================  ==============================================
 View                 File                                  Content
 ===================  ====================================  ==============================================
-Routed database      ``build/layout/final.odb``            The placed and routed block
-GDS                  ``build/layout/final.gds``            The merged layout of the block
+Routed database      ``build/eco/layout/final.odb``        The placed and routed block
+GDS                  ``build/eco/layout/final.gds``        The merged layout of the block
 Netlist              ``fec.v``                             The final netlist, with scan chains, clock
                                                            tree and hold buffers
 LEF                  ``fec.lef``                           Abstract with pins, obstructions, the L as
@@ -175,10 +199,13 @@ The external delays of the block's constraints are the chip's share of each
 boundary path. They count from the clock edge at the block's registers,
 taken at the mean arrival of the clock there, and not from the ``core_clk``
 pin. The block's tree must clock its port registers within 47 ps of that
-mean, and sign-off measures 16 ps. The chip must therefore time the boundary
-against the block's mean insertion delay at the port registers, 293 ps at
-SS, 224 ps at TT and 187 ps at FF (sign-off). The Liberty models already
-include it.
+mean, and sign-off measures 20 ps in release 1.1 (16 ps in release 1.0.1).
+The chip must therefore time the boundary against the block's mean
+insertion delay at the port registers, 296 ps at SS, 226 ps at TT and
+189 ps at FF in release 1.1 (293, 224 and 187 ps in release 1.0.1, sign-off).
+The Liberty models already include it. Timed from the stand-alone SDCs, the
+worst port slack of release 1.1 is 119.6 ps setup and 31.3 ps hold in
+``func`` (122.5 and 28.1 ps in release 1.0.1).
 
 ===================  ==============  ===========  ======  =====================================
 Ports                External delay  Internal     Load    Boundary register
@@ -293,8 +320,8 @@ runs, after the first map: the workload run (full load, maps back to back
 and one shot a cycle between density beats), the partial run (one shot
 every four cycles, one tile every four map periods) and the idle run (no
 records, ``out_ready`` high). The targets count standard cells only. The
-figures come from the own power check on the final netlist, with the TT
-parasitics of the release sign-off run. The clock column is the part of the
+figures come from the own power check on release 1.1's final netlist, with
+the TT parasitics of its sign-off run. The clock column is the part of the
 standard-cell power in the clock tree and the clock pins, and leakage is
 part of the standard-cell power too. The SRAM column comes from the macros'
 typical views and is an estimate.
@@ -302,18 +329,19 @@ typical views and is an estimate.
 =============  ==============  =======  ======  ==========  =========  =================
 Workload       Standard cells  Of full  Target  Clock tree  Leakage    SRAMs (estimate)
 =============  ==============  =======  ======  ==========  =========  =================
-Full load      31.42 mW        100%             11.87 mW    0.164 mW   25.89 mW
-Partial load   11.28 mW        35.9%    40%     5.20 mW     0.180 mW   13.83 mW
-Idle           0.716 mW        2.3%     15%     0.595 mW    0.201 mW   1.03 mW
+Full load      31.42 mW        100%             11.86 mW    0.165 mW   25.89 mW
+Partial load   10.62 mW        33.8%    40%     4.52 mW     0.180 mW   13.83 mW
+Idle           0.716 mW        2.3%     15%     0.596 mW    0.201 mW   1.03 mW
 =============  ==============  =======  ======  ==========  =========  =================
 
 Idle power is mostly the clock tree above the unit gates, which runs
 whenever ``core_clk`` runs. In the partial run the dose unit's gate stays
 open throughout, because at one shot in four cycles its 24-stage pipeline is
-never empty. With the SRAMs the workload run takes 57.3 mW in the own check,
-and the sign-off command's power check, which estimates the SRAMs its own
-way, reads 65.3 mW. Of the final netlist's 55,886 standard cells 9.0% are
-SLVT, against a limit of 35%, and 99.8% of the flops are behind clock gates
+never empty, and in release 1.1 the gates below it keep the clock from the
+stages that take no shot. Release 1.0's partial load was 11.28 mW, 35.9%.
+With the SRAMs the workload run takes 57.3 mW in the own check, and the
+sign-off command's power check, which estimates the SRAMs its own way, reads
+65.3 mW. Of the final netlist's 56,009 standard cells 9.0% are SLVT, against a limit of 35%, and 99.8% of the flops are behind clock gates
 (own checks).
 
 The block's grid has M1 and M2 rails and straps on M5, M6 and M7, and its
@@ -403,9 +431,8 @@ Known limits
   bench, which the sign-off command counts in a normal run but not under
   ``--release``. The main bench alone catches 28 of 30 mutants and 19 of 20
   in control logic (run record "Idle-gate assertions").
-* Partial-load power has 4.1 points of margin against its 40% limit. The
-  dose unit's gate stays open through the whole partial run, because its
-  24-stage pipeline is never empty at one shot in four cycles.
+* Partial-load power has 6.2 points of margin against its 40% limit, and
+  misses ECO 1's own goal of 33% by 0.8 points.
 * The L reaches a placer only through the OVERLAP obstruction. OpenROAD
   reads it into the block's master, but in a trial its placement check
   (``check_placement``) did not report even a block placed inside the L,

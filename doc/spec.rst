@@ -588,14 +588,17 @@ before, and the scan chains are not touched.
 The divider's stage registers move into their generate blocks, because an
 array written on 16 gated clocks is a memory to some readers and no longer
 a set of registers. In the layout they keep their released names
-(``remainder_q[s][b]`` stands for ``gen_step[s].remainder_q[b]``), and
-``eco/register_names.txt`` gives the rule.
+(``remainder_q[s][b]`` stands for ``gen_step[s].remainder_q[b]``).
+``eco/register_names.txt`` gives the rule, which the ECO stage and the
+ECO's equivalence job both read.
 
 A new gate's enable is low whenever the unit is idle, and it is low from the
 first edge after reset clears the valid bits and flags, so each has N = 0
 and R = 0 in the terms of `Clock gating and power`_. The unit gate's own
-bounds do not change. The patched clock gate checks hold every new gate to
-these bounds and count its openings against the shots that pass it.
+bounds do not change. The patched clock gate checks require every new
+enable to be low in every idle cycle of the unit, which after a reset
+without records also covers R, and count each gate's openings against the
+shots that pass it.
 
 Estimate and result
 ~~~~~~~~~~~~~~~~~~~
@@ -869,31 +872,34 @@ Routed timing and layout
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The routed figures below are those of the release 1.0 sign-off of commit
-eac4ac1 (run record "Release 1.0 sign-off"), with extracted parasitics.
+eac4ac1 (run record "Release 1.0 sign-off"), which release 1.0.1 repeats,
+and of ECO 1 in the release 1.1 sign-off of commit dee00d8 (run record
+"Release 1.1 sign-off"), with extracted parasitics.
 
-=============================================  ===============  ==========================
-Figure                                         Limit            Sign-off
-=============================================  ===============  ==========================
-Setup, func, SS                                At least 0       +29.3 ps
-Hold, func and shift, FF                       At least 0       +3.7 ps
-Hold, func and shift, SS                       At least 0       +12.8 ps
-Setup, shift, SS                               At least 0       +5,570 ps
-Mean clock arrival at port registers, SS, FF                    293 ps and 187 ps
-Clock skew, SS                                                  28 ps
-Port registers from the mean clock arrival     47 ps            16 ps
-Clock-pin slew, TT                             60 ps            42 ps
-Global-route overflow and router markers       0                0 and 0
-DRC in the judged rules                        0                0
-LVS                                            Clean            Clean
-Static IR drop, VDD and VSS                    3%               1.09% and 0.93%
-Standard cells, without fill, decap and taps                    55,886
-Standard-cell area                                              10,461 um2
-Wire length                                                     458,625 um
-Hold buffers                                                    746
-=============================================  ===============  ==========================
+=============================================  ===============  ===================  ===================
+Figure                                         Limit            Release 1.0, 1.0.1   Release 1.1
+=============================================  ===============  ===================  ===================
+Setup, func, SS                                At least 0       +29.3 ps             +29.4 ps
+Hold, func and shift, FF                       At least 0       +3.7 ps              +3.7 ps
+Hold, func and shift, SS                       At least 0       +12.8 ps             +18.2 ps
+Setup, shift, SS                               At least 0       +5,570 ps            +5,566 ps
+Mean clock arrival at port registers, SS, FF                    293 ps and 187 ps    296 ps and 189 ps
+Clock skew, SS                                                  28 ps                48 ps
+Port registers from the mean clock arrival     47 ps            16 ps                20 ps
+Clock-pin slew, TT                             60 ps            42 ps                42 ps
+Global-route overflow and router markers       0                0 and 0              0 and 0
+DRC in the judged rules                        0                0                    0
+LVS                                            Clean            Clean                Clean
+Static IR drop, VDD and VSS                    3%               1.09% and 0.93%      1.09% and 0.93%
+Standard cells, without fill, decap and taps                    55,886               56,009
+Standard-cell area                                              10,461 um2           10,473 um2
+Wire length                                                     458,625 um           459,867 um
+Hold buffers                                                    746                  814
+=============================================  ===============  ===================  ===================
 
 Of the 746 hold buffers 310 sit at SRAM inputs and 134 on scan inputs
-(``scripts/hold_buffers.py``, see `Scan chains`_).
+(``scripts/hold_buffers.py``, see `Scan chains`_). ECO 1 adds 68, 47 of
+them on scan inputs.
 
 SRAM timing
 ~~~~~~~~~~~

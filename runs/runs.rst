@@ -20,10 +20,33 @@ No.  Record                             Commit     Stage reached   WNS      TNS 
 9    009-scan-order-and-clock-tree      13b60cc    sign-off, FAIL  +29.3    0        +3.7      0         0        10,461    746
 10   010-release-1.0                    eac4ac1    SIGNOFF PASS    +29.3    0        +3.7      0         0        10,461    746
 11   010-release-1.0 (--release)        8613dbb    SIGNOFF PASS    +29.3    0        +3.7      0         0        10,461    746
+12   011-release-1.0.1                  d0d401b    final (layout   n/a      n/a      n/a       n/a       n/a      10,461    746
+                                                   unchanged)
+13   012-eco1-stage-gates (rtl check)   d2d9344    sign-off, FAIL  n/a      n/a      n/a       0         0        10,473    814
+14   012-eco1-stage-gates (no record)   38165f6    sign-off, FAIL  +29.4    0        +3.7      0         0        10,473    814
+15   012-eco1-stage-gates (--record)    6b9500a    SIGNOFF PASS    +29.4    0        +3.7      0         0        10,473    814
+16   013-release-1.1, release 1.0.1     35fea98    SIGNOFF PASS    +29.3    0        +3.7      0         0        10,461    746
+17   013-release-1.1, ECO 1             35fea98    SIGNOFF PASS,   +29.4    0        +3.7      0         0        10,473    814
+                                                   eq-eco FAIL
+18   013-release-1.1, release 1.0.1     dee00d8    SIGNOFF PASS    +29.3    0        +3.7      0         0        10,461    746
+19   013-release-1.1, ECO 1             dee00d8    SIGNOFF PASS    +29.4    0        +3.7      0         0        10,473    814
 ===  =================================  =========  ==============  =======  =======  ========  ========  =======  ========  ============
 
 Run 6's slack and hold are the flow's own figures, since its sign-off run
 was stopped after three failed checks. Run 9 failed only the record check,
 because its cell area differs from the one recorded in run 7. Run 3's slack is that of the placed 12-lane design (worst path from the
 lanes' ``product_first_q`` into the 36-bit accumulate loop), with ideal
-clocks and estimated parasitics. Run 10 is release 1.0, and run 11 the same build under the release bars.
+clocks and estimated parasitics. Run 10 is release 1.0, and run 11 the same
+build under the release bars.
+
+Run 12 rebuilt the layout stages from the clock tree on with the router's
+own steps in hook procs and gave the release's checksums. Run 13 ran the
+ECO's first patch (commit d2d9344) with the ECO stage as it was committed
+later. It was stopped after its rtl check failed on the divider's array
+written on 16 clocks, and it has no slack figures of its own. Runs 14 and
+15 are the ECO's configuration after that fix; run 14 failed only the
+record, which had no row for the ECO yet. Runs 16 to 19 are the sign-off
+runs of two release runs from an empty build folder. In the first (runs 16
+and 17) every sign-off check and own check passed but the ECO's own
+equivalence job, which ended inconclusive on the renamed divider registers.
+The second (runs 18 and 19), with that job fixed, is release 1.1.

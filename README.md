@@ -13,107 +13,124 @@ the short-range correction block.
 
 ![Routed block](doc/layout.png)
 
-The picture shows the routed block of release 1.0 (made by `make doc/layout.png`): the four
+The picture shows the routed block of release 1.1 (made by `make doc/layout.png`): the four
 tile-store SRAMs against the top edge, the map SRAMs and the shot-queue
 register file at the inner corner, the row-pass SRAM against the right edge,
 and the notch at the upper right.
 
-## Release 1.0
+## Release 1.1
 
-This is release 1.0 of the block. Every figure below comes from the release
-run: commit eac4ac1, rebuilt from an empty build folder with `make signoff
-SIGNOFF_FLAGS=--record`, whose whole sign-off ended in SIGNOFF PASS (run
-record `runs/010-release-1.0.rst`, figures in `runs/signoff.csv`), and from
-the project's own checks on its final netlist, which all passed. The release
-notes (`doc/release_notes.rst`) list the hand-off set, and the integration
-notes (`doc/integration.rst`) tell the chip team how to use it.
+Release 1.1 is release 1.0.1 with ECO 1. Release 1.0.1 is release 1.0 with
+the router's own commands moved out of the layout scripts into hook procs
+in `tools/`; its layout is byte for byte that of release 1.0
+(`runs/011-release-1.0.1.rst`). ECO 1 adds 24 clock gates below the dose
+unit's gate, which open only when their stage takes a shot. It is a patch
+to the frozen RTL (`eco/`) and a script on the routed database of release
+1.0.1 (`flow/eco1.tcl`), with its own sign-off configuration
+(`signoff/fec_eco1.toml`), so that `make` still rebuilds release 1.0.1 as
+it was (`runs/012-eco1-stage-gates.rst`).
 
-| Target | Limit | Measured | Source |
-|---|---|---|---|
-| Setup, func, SS (0.63 V, 100 C), 5% OCV | slack >= 0 | +29.3 ps | sign-off |
-| Hold, func and shift, FF | slack >= 0 | +3.7 ps | sign-off |
-| Setup, shift (10 ns), SS | slack >= 0 | +5,570 ps | sign-off |
-| Port registers from the mean clock arrival | 5% of the period | 16 ps | sign-off |
-| Clock-pin slew at TT | 60 ps | 42 ps | sign-off |
-| Map rate, scaled to 16 lanes | 3,600 cycles | 3,277 (4,369 at 12 lanes) | bench, workload run |
-| Shot rate in a burst | 99 per 100 cycles | 100 | bench, burst run |
-| Outline, bounding box | 43,126 um2 | 43,126 um2 | sign-off |
-| SLVT share of cells | 35% | 9.0% | own check |
-| Flops behind clock gates | 90% | 99.8% | own check |
-| Idle power, share of full load (TT) | 15% | 2.3% | own check |
-| Partial-load power, share of full load (TT) | 40% | 35.9% | own check |
-| Static IR drop per rail | 3% | 1.09% VDD, 0.93% VSS | sign-off |
-| DRC and router markers | 0 | 0 and 0 | sign-off |
-| Coverage, lines and branches | 90% | 100% and 100% | sign-off |
-| Mutants caught, all and control logic | 85% and 70% | 100% and 100% (93.3% and 95% by the main bench alone) | sign-off |
+Every figure below comes from the release run of commit dee00d8, rebuilt
+from an empty build folder with `make signoff`, in which both whole
+sign-off runs, of release 1.0.1 and of ECO 1, ended in SIGNOFF PASS with
+every figure matching `runs/signoff.csv`, and every one of the project's
+own checks passed, with ECO 1's partial-load goal listed as open in
+`tb/pending` (`runs/013-release-1.1.rst`). The release notes
+(`doc/release_notes_1.1.rst`) list the hand-off set, and the integration
+notes (`doc/integration.rst`) say what changed for the chip.
 
-Power at TT for the three workloads, from the own power check with the
-release run's extracted TT parasitics (standard cells; the clock tree and
-leakage are part of it; the SRAMs from their typical views, an estimate):
+| Target | Limit | Release 1.0.1 | Release 1.1 | Source |
+|---|---|---|---|---|
+| Setup, func, SS (0.63 V, 100 C), 5% OCV | slack >= 0 | +29.3 ps | +29.4 ps | sign-off |
+| Hold, func and shift, FF | slack >= 0 | +3.7 ps | +3.7 ps | sign-off |
+| Setup, shift (10 ns), SS | slack >= 0 | +5,570 ps | +5,566 ps | sign-off |
+| Port registers from the mean clock arrival | 5% of the period | 16 ps | 20 ps | sign-off |
+| Clock-pin slew at TT | 60 ps | 42 ps | 42 ps | sign-off |
+| Map rate, scaled to 16 lanes | 3,600 cycles | 3,277 (4,369 at 12 lanes) | 3,277 | bench, workload run |
+| Shot rate in a burst | 99 per 100 cycles | 100 | 100 | bench, burst run |
+| Outline, bounding box | 43,126 um2 | 43,126 um2 | 43,126 um2 | sign-off |
+| SLVT share of cells | 35% | 9.0% | 9.0% | own check |
+| Flops behind clock gates | 90% | 99.8% | 99.8% | own check |
+| Idle power, share of full load (TT) | 15% | 2.3% | 2.3% | own check |
+| Partial-load power, share of full load (TT) | 40% | 35.9% | 33.8% | own check |
+| Partial-load goal of ECO 1 | 33% | | 33.8%, missed | own check |
+| Full load and idle of ECO 1 | no more than 1.0.1 | | 31.415 and 0.716 mW, met | own check |
+| Static IR drop per rail | 3% | 1.09% VDD, 0.93% VSS | 1.09% VDD, 0.93% VSS | sign-off |
+| DRC and router markers | 0 | 0 and 0 | 0 and 0 | sign-off |
+| Coverage, lines and branches | 90% | 100% and 100% | 100% and 98.2% | sign-off |
+| Mutants caught, all and control logic | 85% and 70% | 100% and 100% | 100% and 95% | sign-off |
 
-| Workload | Standard cells | Of full load | Clock tree | Leakage | SRAMs (estimate) |
-|---|---|---|---|---|---|
-| Full load (workload run) | 31.42 mW | 100% | 11.87 mW | 0.164 mW | 25.89 mW |
-| Partial load | 11.28 mW | 35.9% | 5.20 mW | 0.180 mW | 13.83 mW |
-| Idle | 0.716 mW | 2.3% | 0.595 mW | 0.201 mW | 1.03 mW |
+Power at TT for the three workloads, from the own power check with each
+sign-off run's extracted TT parasitics (standard cells, with the clock tree
+and leakage):
 
-The clock tree reaches the port registers after a mean of 293 ps at SS and
-187 ps at FF, with 28 ps of skew (sign-off). The routed block has 746 hold
-buffers, 134 of them on scan inputs and 310 at SRAM inputs, and 55,886
-standard cells without fill, decap and taps (own reports).
+| Workload | Release 1.0.1 | Of full load | Release 1.1 | Of full load |
+|---|---|---|---|---|
+| Full load (workload run) | 31.42 mW | 100% | 31.42 mW | 100% |
+| Partial load | 11.28 mW | 35.9% | 10.62 mW | 33.8% |
+| Idle | 0.716 mW | 2.3% | 0.716 mW | 2.3% |
+
+In release 1.1 the dose unit draws 2.85 mW under partial load, against
+3.51 mW before. The clock tree reaches the port registers after a mean of
+296 ps at SS, and the routed block has 814 hold buffers and 56,009
+standard cells without fill, decap and taps (sign-off and own reports).
 
 ## What is closed and what is open
 
 The RTL is frozen, and so is the outline: a bounding box of 254.34 x
 169.56 um (43,125.9 um2) with a notch of 101.74 x 76.41 um, an L-shaped core
-of 34,441.3 um2 (commit ae08f93). After the freeze the outline never grows,
-and an RTL change needs a reason from a report, a review or a failing test.
+of 34,441.3 um2 (commit ae08f93). An RTL change now comes as a patch in
+`eco/`, which make applies to a copy.
 
-Closed in release 1.0:
+Closed in release 1.1:
 
-- The whole sign-off (SIGNOFF PASS), with function, coverage and mutants,
-  equivalence, setup and hold in both modes at SS and FF, clock, port, slew
-  and capacitance checks, placement, routing, DRC, LVS, grid and IR drop,
-  and every project target above.
-- The scan chains are stitched again in clock tree order after the tree,
-  each `scan_out` with its port buffer. Hold buffers fell from 3,743 to 746,
-  and from 2,603 to 134 on scan inputs, and the scan shift simulation passes
-  through all 12 chains (`runs/009-scan-order-and-clock-tree.rst`).
-- The scan_en buffer tree is kept out of repair by every stage after the
-  stitch, and the floorplan and scan check holds the placed design to it.
-- The clock tree is SLVT without the trunk buffer: the mean arrival at the
-  port registers fell from 353 to 293 ps at SS, and `make layout-reports`
-  shows where the insertion delay goes.
-- The testbench checks every unit clock gate's enable after idle and after
-  reset, which catches the three mutants that survived before
-  (`runs/008-idle-gate-assertions.rst`), and a twelfth run shows that one
-  record never raises two statuses (design review R13).
-- The abstract describes the L as OVERLAP rectangles, with the layer in a
-  technology supplement, and both stand-alone SDCs are timed in OpenSTA
-  through every port. The read-back check holds both.
+- Both whole sign-off runs (SIGNOFF PASS), release 1.0.1 and ECO 1, with
+  function, coverage and mutants, equivalence, setup and hold in both modes
+  at SS and FF, clock, port, slew and capacitance checks, placement,
+  routing, DRC, LVS, grid and IR drop, and for ECO 1 the frozen check of
+  ports, pins, pin order, outline, placement and clock tree.
+- The layout scripts keep to OpenROAD's commands. The router's own steps are
+  hook procs in `tools/router_steps.tcl`, and `make command-inventory`
+  (part of `make ci`) fails if any of them appears outside `tools/`.
+- ECO 1 cuts partial load from 35.9% to 33.8% of full load, with full load
+  and idle not higher. The ECO's netlist is proved equal to the patched RTL,
+  the locked testbench passes on it unchanged, and the patched clock gate
+  checks hold every new gate to its bounds (design review R14 to R18).
+- ECO 1's hand-off views come from its database, and its LEF equals release
+  1.0.1's.
+- Everything closed in release 1.0 holds (`doc/release_notes.rst`).
 
 Open:
 
+- ECO 1 misses its own partial-load goal of 33% by 0.8 points. The unit
+  tree rebuilt below the dose unit's gate still spans the unit for the 45
+  flops that must see every cycle, and that costs more than the estimate
+  allowed (specification, Estimate and result). The miss stands in
+  `tb/pending` as `eco1_partial_share`, and the limit of 40% holds.
 - The SRAMs have a typical timing view only, so paths through them and their
   power are estimates.
 - At 12 lanes a map takes 4,369 cycles, which meets the goal scaled to 16
   lanes but not 3,600 cycles in absolute terms. The specification accepts 12
   to 18 lanes.
-- No chip placer has been tried with the OVERLAP outline, and OpenROAD's
-  placement check did not report a block placed inside the L. Until the
-  chip's placer is known to honour it, the neighbour goes into the notch as
-  a fixed instance (`doc/integration.rst`, Known limits).
+- No chip placer has been tried with the OVERLAP outline (`doc/integration.rst`,
+  Known limits).
 - `fec_shift.sdc` holds `scan_en` at the scan flops, not at its port, since
   OpenSTA passes no clock edge through a clock gate held open by its test
   enable. A chip that holds `scan_en` at its own port leaves the block's
   gated registers untimed in its flat shift timing.
 - The clock gate checks run in a second bench, which the sign-off command
-  counts in a normal run but not under `--release`. Under `--release` the
-  main bench alone catches 28 of 30 mutants and 19 of 20 in control logic,
-  which still passes the bars (SIGNOFF PASS on commit 8613dbb, run 10),
-  and mutants 24, 28 and 110 survive there.
-- Partial-load power has 4.1 points of margin, because the dose unit's clock
-  gate stays open through the whole partial run.
+  counts in a normal run but not under `--release`. There the main bench
+  alone catches 93.3% of all mutants and 95% of those in control logic in
+  release 1.0.1, and 90% and 90% in ECO 1's own draw, still above the bars.
+  With both benches, control mutant 102 (a reset value of
+  `u_conv.u_sequencer.centre_tap_q`, which no port shows) survives in ECO
+  1's run. Release 1.0.1's run set it aside, as the command does for a
+  change that shows only when a clock gate's test pin rises, but in the
+  first release run it survived there too, so that analysis does not always
+  finish.
+- In ECO 1, eight branches behind the new gates cannot be reached (the
+  registers' own enables are always high when their gate lets a clock
+  through), so branch coverage is 98.2%.
 
 ## Building and testing
 
@@ -123,23 +140,27 @@ The test command, which CI runs from a clean checkout, is
 
 It runs the command inventory of the layout scripts, the reference model's
 tests, the convolver bench at 12, 16 and 18 lanes, the dose unit bench, the
-sign-off function checks (bench, coverage, mutants), synthesis and the
+sign-off function checks (bench, coverage, mutants), the function checks of
+ECO 1's configuration on the patched RTL (lock, design, bench), synthesis and the
 layout flow through detailed placement, the equivalence of the placed
 netlist with the RTL, early sign-off on the placed DEF, the floorplan and
 scan check, and the scan shift and four-state simulations of the placed
 netlist. It takes about 12 minutes on 15 cores.
 
 `make signoff` rebuilds everything from a clean checkout to GDS and the
-hand-off views, runs the whole sign-off and then the project's own checks
-(scan shift and four-state runs on the final netlist, cell shares, power on
-three workloads, the floorplan and scan check, and the hold-buffer and clock
-latency reports). Synthesis and each layout stage depend on the content of
+hand-off views, release 1.0.1 and then ECO 1 on its routed database, and for
+each runs the whole sign-off and then the project's own checks (scan shift
+and four-state runs on the final netlist, cell shares, power on three
+workloads, the hold-buffer and clock latency reports, for release 1.0.1 the
+floorplan and scan check, and for ECO 1 its power targets against release
+1.0.1 and its equivalence with the patched RTL). Synthesis and each layout stage depend on the content of
 their sources, not on their dates, so a new checkout over a kept build
 folder redoes only the stages whose inputs changed. `make help` lists the
 other targets.
 
 The project needs the installed sign-off command `signoff`, which judges
-the design against the limits in `signoff/fec.limits.toml`, and the tools
+the design against the limits in `signoff/fec.limits.toml` and
+`signoff/fec_eco1.limits.toml`, and the tools
 named in `tools/README.rst`, which also says which tool runs each step.
 OpenROAD, OpenSTA, KLayout and Verilator are used as installed, and the ASAP7
 kit is read where it lies under `$FLOW_HOME/platforms/asap7`.
@@ -148,13 +169,14 @@ kit is read where it lies under `$FLOW_HOME/platforms/asap7`.
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog of the block, one module per file, top `fec` |
+| `rtl/` | SystemVerilog of the block, one module per file, top `fec` (frozen) |
+| `eco/` | ECO 1's patches to the RTL and the clock gate checks, and its register name map |
 | `macros/` | Behavioural models of the three SRAM macros |
 | `tb/` | Self-checking testbench, twelve runs, and its clock gate checks |
 | `model/` | Bit-exact reference model and the case generator |
 | `tests/` | Generated cases, unit benches, scan and four-state benches |
 | `constraints/` | SDC of the `func` and `shift` modes |
-| `flow/` | Layout stages, one script each, from floorplan to GDS |
+| `flow/` | Layout stages, one script each, from floorplan to GDS, and the ECO 1 stage |
 | `scripts/` | Floorplan check, power and cell-share checks, feed points |
 | `signoff/` | Sign-off configuration, the specification's limits |
 | `doc/` | Specification, interface, design review, integration notes |
