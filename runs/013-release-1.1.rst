@@ -102,3 +102,7 @@ release 1.0.1 run set it aside, but in the first release run it survived in
 both, so the command's analysis of it does not always finish. The frozen figures are those of run record "ECO 1: stage
 gates in the dose unit", and so are the before-and-after tables, whose
 figures this run gave again.
+
+CI (``.ci/run`` with an empty HOME) passed on a clean clone of commit
+c4f0b8d, whose changes after dee00d8 touch only documents, run records and
+the tools README, in 10 minutes 14 seconds.
