@@ -19,7 +19,7 @@ The RTL and the outline are frozen (commit ae08f93, "Freeze the outline at
 and an RTL change comes as a patch, with a reason from a report, a review or
 a failing test. These notes describe release 1.1, which is release 1.0.1
 with ECO 1 (FEC block specification, Stage gates in the dose unit). Both
-were rebuilt from an empty build folder on commit dee00d8, and both whole
+were rebuilt from an empty build folder on commit dd13847, and both whole
 sign-off runs ended in SIGNOFF PASS (run record "Release 1.1 sign-off"). Figures marked sign-off
 below come from those runs, and figures marked own checks from the
 project's checks on each final netlist, with the parasitics that its

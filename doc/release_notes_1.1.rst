@@ -7,7 +7,7 @@ clock stops short of the register-level gates of every dose stage that
 takes no shot. Release 1.0.1 is release 1.0 with the router's own commands
 moved out of the layout scripts; its layout is that of release 1.0, byte
 for byte. Both were built from an
-empty build folder on commit dee00d8, and both whole sign-off runs ended in
+empty build folder on commit dd13847, and both whole sign-off runs ended in
 SIGNOFF PASS, with every one of the project's own checks passing (run
 record "Release 1.1 sign-off").
 

@@ -873,7 +873,7 @@ Routed timing and layout
 
 The routed figures below are those of the release 1.0 sign-off of commit
 eac4ac1 (run record "Release 1.0 sign-off"), which release 1.0.1 repeats,
-and of ECO 1 in the release 1.1 sign-off of commit dee00d8 (run record
+and of ECO 1 in the release 1.1 sign-off of commit dd13847 (run record
 "Release 1.1 sign-off"), with extracted parasitics.
 
 =============================================  ===============  ===================  ===================

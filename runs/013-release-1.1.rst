@@ -1,14 +1,16 @@
 Release 1.1 sign-off
 ====================
 
-Release 1.1 was built from a clean clone of commit dee00d8 into an empty
+Release 1.1 was built from a clean clone of commit dd13847 into an empty
 build folder with ``make signoff``. That synthesized the frozen RTL, ran
 the layout stages to GDS and the hand-off views of release 1.0.1, ran its
 whole sign-off and its own checks, then applied ECO 1's patches, synthesized
 the patched RTL, ran the ECO stage on release 1.0.1's routed database, wrote
 the ECO's GDS and views, and ran the ECO's whole sign-off and own checks. It
 took 72.6 minutes on 15 cores. No ``--record`` was given, so both record
-checks compared every figure with ``runs/signoff.csv``.
+checks compared every figure with ``runs/signoff.csv``. The run was made
+on the tree of commit dd13847 under an earlier hash; only that commit's
+message was reworded afterwards, and the tree is the same.
 
 The two layouts came out as before:
 
@@ -72,7 +74,9 @@ Its own checks passed too:
     eco_power_check: PASS, with the partial-load goal open as eco1_partial_share
     hold buffers 814, on scan inputs 181, on SRAM inputs 310, other 323, unloaded 0; cells without fill, decap and tap 56017
     registers 15473, mean 320.9, min 299.3, median 319.2, max 350.5
-    [eqcheck] Verdict: EQUIVALENT (exit 0)
+
+The equivalence check proved the ECO's netlist equal to the patched RTL
+(exit 0; its verdict lines stand in ``tools/logs/eco1.txt``).
 
 The dose unit's registers arrive at a mean of 335.8 ps at SS (320.5 to
 350.5 ps), against 316.9 ps in release 1.0.1, and the rest of the block as
@@ -83,18 +87,14 @@ ports in ``func`` (worst setup 119.6 ps, hold 31.3 ps) and 226 in ``shift``
 
 A first release run, from an empty build folder on commit 35fea98, gave the
 same checksums and the same sign-off verdicts (both SIGNOFF PASS, records
-18 of 18), and every own check passed except the ECO's own equivalence job:
-
-.. code-block:: text
-
-    [eqcheck] Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found
-
-The patch had moved the divider's stage registers into their generate
-blocks, and the ECO's netlist keeps their released names, so eqcheck found
-no pairing for 1,072 registers. An earlier proof on the working build had
+18 of 18), and every own check passed except the ECO's own equivalence job,
+which ended inconclusive (exit 2) because it found no relation between the
+registers. The patch had moved the divider's stage registers into their
+generate blocks, and the ECO's netlist keeps their released names, so the
+check found no pairing for 1,072 registers. An earlier proof on the working build had
 passed only because it ran before that rename. The job now gives those
 registers their patched names in the candidate's copy, by the same rules
-that the ECO stage uses, and the proof took 23 s (commit dee00d8).
+that the ECO stage uses, and the proof took 23 s (commit dd13847).
 
 Control mutant 102 (a reset value of the convolver sequencer's
 ``centre_tap_q``, which no port shows) survives in the ECO's run. The
@@ -104,5 +104,5 @@ gates in the dose unit", and so are the before-and-after tables, whose
 figures this run gave again.
 
 CI (``.ci/run`` with an empty HOME) passed on a clean clone of commit
-c4f0b8d, whose changes after dee00d8 touch only documents, run records and
+d3d93b5, whose changes after dd13847 touch only documents, run records and
 the tools README, in 10 minutes 14 seconds.

@@ -28,8 +28,8 @@ No.  Record                             Commit     Stage reached   WNS      TNS 
 16   013-release-1.1, release 1.0.1     35fea98    SIGNOFF PASS    +29.3    0        +3.7      0         0        10,461    746
 17   013-release-1.1, ECO 1             35fea98    SIGNOFF PASS,   +29.4    0        +3.7      0         0        10,473    814
                                                    eq-eco FAIL
-18   013-release-1.1, release 1.0.1     dee00d8    SIGNOFF PASS    +29.3    0        +3.7      0         0        10,461    746
-19   013-release-1.1, ECO 1             dee00d8    SIGNOFF PASS    +29.4    0        +3.7      0         0        10,473    814
+18   013-release-1.1, release 1.0.1     dd13847    SIGNOFF PASS    +29.3    0        +3.7      0         0        10,461    746
+19   013-release-1.1, ECO 1             dd13847    SIGNOFF PASS    +29.4    0        +3.7      0         0        10,473    814
 ===  =================================  =========  ==============  =======  =======  ========  ========  =======  ========  ============
 
 Run 6's slack and hold are the flow's own figures, since its sign-off run

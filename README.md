@@ -30,7 +30,7 @@ to the frozen RTL (`eco/`) and a script on the routed database of release
 (`signoff/fec_eco1.toml`), so that `make` still rebuilds release 1.0.1 as
 it was (`runs/012-eco1-stage-gates.rst`).
 
-Every figure below comes from the release run of commit dee00d8, rebuilt
+Every figure below comes from the release run of commit dd13847, rebuilt
 from an empty build folder with `make signoff`, in which both whole
 sign-off runs, of release 1.0.1 and of ECO 1, ended in SIGNOFF PASS with
 every figure matching `runs/signoff.csv`, and every one of the project's
