@@ -1,7 +1,7 @@
-# Synthesis of the FEC block: gatesyn tools/synth.tcl [out=DIR] [lanes=N] [files=LIST]
+# Synthesis of the FEC block: gatesyn tools/synth.tcl [out=DIR] [lanes=N] [files=LIST] [top=NAME]
 
 set root [file normalize [file join [file dirname [info script]] ..]]
-set options [dict create out build/synth lanes "" files rtl/files.f]
+set options [dict create out build/synth lanes "" files rtl/files.f top fec]
 foreach word $argv {
   lassign [split $word =] key value
   if {![dict exists $options $key]} {
@@ -58,7 +58,7 @@ if {[dict get $options lanes] ne ""} {
   read_rtl -parameter LANES=[dict get $options lanes]
   lappend arguments -G LANES=[dict get $options lanes]
 }
-read_rtl -top fec -include $include $sources
+read_rtl -top [dict get $options top] -include $include $sources
 
 # Libraries and sources as read, for the equivalence reference
 set handle [open $out/libraries.txt w]
@@ -85,7 +85,7 @@ synthesize -stages $out/stages
 write_hints $out/hints
 
 # Results
-write_netlist $out/fec.v
+write_netlist $out/[dict get $options top].v
 report_results > $out/results.txt
 report_cell_usage -flat > $out/cells.txt
 report_estimate -path_count 4 > $out/estimate.txt
