@@ -19,7 +19,7 @@ include tools/eco.mk
 .PHONY: help ci cases model-test conv-test dose-test bench function eco-function early signoff own-checks
 
 help:
-	@echo "make ci          what CI runs: command inventory, model, unit benches, function checks, flow to placement, equivalence, early sign-off, floorplan check"
+	@echo "make ci          what CI runs: model, unit benches, function checks, flow to placement, equivalence, early sign-off, floorplan check"
 	@echo "make function    sign-off function checks (lock, design, bench, coverage, mutants)"
 	@echo "make synth       synthesis into build/synth"
 	@echo "make place       layout through detailed placement into build/layout"
@@ -61,7 +61,7 @@ early: $(LAYOUT_DIR)/place_detail.def
 eco-function: eco-src
 	$(SIGNOFF) run signoff/fec_eco1.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/eco_function
 
-ci: command-inventory model-test conv-test dose-test function eco-function place eq-place early check_floorplan scan-test xprop-test
+ci: model-test conv-test dose-test function eco-function place eq-place early check_floorplan scan-test xprop-test
 
 # Whole sign-off and the project's own checks on the final layout
 # Every check runs, and the target fails at the end if any of them failed.

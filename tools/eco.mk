@@ -27,7 +27,7 @@ $(ECO_DIR)/synth/fec.v: $(ECO_SRC)/patched $(call content,tools/synth.tcl constr
 	mkdir -p $(@D)
 	$(GATESYN) tools/synth.tcl out=$(@D) files=$(ECO_DIR)/files.f > $(@D)/synth.log 2>&1 \
 	  || { tail -n 30 $(@D)/synth.log; exit 1; }
-	$(PYTHON) tools/cell_counts.py $@ | tee $(@D)/counts.txt
+	$(PYTHON) scripts/cell_counts.py $@ | tee $(@D)/counts.txt
 
 # New gates, their enable cones and the sinks that they take
 $(ECO_DIR)/cones.tcl: $(call content,scripts/eco_cones.py eco/register_names.txt) $(ECO_DIR)/synth/fec.v $(LAYOUT_DIR)/final.v

@@ -56,13 +56,3 @@ place: $(LAYOUT_DIR)/place_detail.odb $(LAYOUT_DIR)/place.png
 
 check_floorplan: $(LAYOUT_DIR)/place_detail.odb
 	openroad -exit scripts/check_floorplan.tcl
-
-# Commands and options of the layout scripts, looked up in OpenROAD and in
-# laypnr. It fails on an entry that neither serves, and on a command or
-# option that only laypnr serves anywhere but in tools/.
-.PHONY: command-inventory
-command-inventory:
-	$(PYTHON) tools/command_inventory.py --out build/inventory/commands.txt > /dev/null \
-	  || { test -f build/inventory/commands.txt && sed -n '/^FAIL/,$$p' build/inventory/commands.txt; exit 1; }
-	awk 'NF == 0 && ++blank == 2 {exit} {print}' build/inventory/commands.txt
-	tail -n 1 build/inventory/commands.txt

@@ -32,8 +32,8 @@ cell-shares:
 	$(PYTHON) scripts/cell_shares.py $(NETLIST)
 
 # Cell models, the kit's RVT models copied for each flavour's cell names
-$(POWER_DIR)/cells/cells.f: tools/kit_cell_models.py
-	$(PYTHON) tools/kit_cell_models.py $(@D)
+$(POWER_DIR)/cells/cells.f: scripts/kit_cell_models.py
+	$(PYTHON) scripts/kit_cell_models.py $(@D)
 
 # Design copy
 # The layout may be rebuilt while the runs go on, so they all read one copy of

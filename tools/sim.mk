@@ -22,8 +22,8 @@ XPROP_LINES ?= 700
 
 .PHONY: scan-test xprop-test
 
-$(KIT_CELL_DIR)/cells.f: tools/kit_cell_models.py
-	$(PYTHON) tools/kit_cell_models.py $(KIT_CELL_DIR)
+$(KIT_CELL_DIR)/cells.f: scripts/kit_cell_models.py
+	$(PYTHON) scripts/kit_cell_models.py $(KIT_CELL_DIR)
 
 # Scan shift through every chain
 scan-test: $(KIT_CELL_DIR)/cells.f

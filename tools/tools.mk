@@ -29,28 +29,28 @@ $(SUMS_DIR)/%.md5: % FORCE
 # Synthesis
 synth: $(SYNTH_DIR)/fec.v
 
-$(SYNTH_DIR)/fec.v: $(call content,tools/synth.tcl tools/cell_counts.py rtl/files.f $(RTL_FILES) constraints/fec_func.sdc)
+$(SYNTH_DIR)/fec.v: $(call content,tools/synth.tcl scripts/cell_counts.py rtl/files.f $(RTL_FILES) constraints/fec_func.sdc)
 	mkdir -p $(SYNTH_DIR)
 	$(GATESYN) tools/synth.tcl out=$(SYNTH_DIR) $(if $(LANES),lanes=$(LANES)) > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -E '^(Warning|Note: \[(SEQ-011|FLOW-04[0-6])\])' $(SYNTH_DIR)/synth.log || true
-	$(PYTHON) tools/cell_counts.py $@ | tee $(SYNTH_DIR)/counts.txt
+	$(PYTHON) scripts/cell_counts.py $@ | tee $(SYNTH_DIR)/counts.txt
 
 # Cell counts at the ends of the lane range
 synth-lanes: $(SYNTH_DIR)/lanes12/fec.v $(SYNTH_DIR)/lanes18/fec.v
 
-$(SYNTH_DIR)/lanes%/fec.v: tools/synth.tcl tools/cell_counts.py rtl/files.f $(RTL_FILES) constraints/fec_func.sdc
+$(SYNTH_DIR)/lanes%/fec.v: tools/synth.tcl scripts/cell_counts.py rtl/files.f $(RTL_FILES) constraints/fec_func.sdc
 	mkdir -p $(@D)
 	$(GATESYN) tools/synth.tcl out=$(@D) lanes=$* > $(@D)/synth.log 2>&1 \
 	  || { tail -n 30 $(@D)/synth.log; exit 1; }
-	$(PYTHON) tools/cell_counts.py $@ | tee $(@D)/counts.txt
+	$(PYTHON) scripts/cell_counts.py $@ | tee $(@D)/counts.txt
 
 # Constraints of both modes on the synthesized netlist, ideal clocks
 sdc-check: $(SYNTH_DIR)/sdc_func.txt $(SYNTH_DIR)/sdc_shift.txt
 
-$(SYNTH_DIR)/sdc_%.txt: $(SYNTH_DIR)/fec.v constraints/fec_%.sdc tools/sdc_check.tcl
+$(SYNTH_DIR)/sdc_%.txt: $(SYNTH_DIR)/fec.v constraints/fec_%.sdc scripts/sdc_check.tcl
 	NETLIST=$(SYNTH_DIR)/fec.v LIBRARIES=$(SYNTH_DIR)/libraries.txt MODE=$* \
-	  $(STA) -no_splash -threads 8 -exit tools/sdc_check.tcl > $@.log 2>&1 \
+	  $(STA) -no_splash -threads 8 -exit scripts/sdc_check.tcl > $@.log 2>&1 \
 	  || { grep -v 'Warning 1212' $@.log | head -n 60; exit 1; }
 	grep -q '^sdc_check: mode $* clean' $@.log || { grep -v 'Warning 1212' $@.log | head -n 60; exit 1; }
 	mv $@.log $@

@@ -21,12 +21,12 @@ $gatesyn ref --top fec $libraries --remove-port scan_out \
   --findings "$run/in/findings.txt" -o "$run/in/ref.v" -f "$synth/sources.f"
 
 # Candidate and hints
-python3 tools/eqcheck/drop_outputs.py "$netlist" "$run/in/net.v" fec scan_out
+python3 scripts/drop_outputs.py "$netlist" "$run/in/net.v" fec scan_out
 
 # Registers that a patch renamed take their patched names in the copy,
 # as RENAMES (released name rules) and the synthesized netlist give them.
 if [ -n "${RENAMES:-}" ]; then
-  python3 tools/eqcheck/rename_registers.py "$run/in/net.v" "$run/in/net.v" "$RENAMES" "$synth/fec.v"
+  python3 scripts/rename_registers.py "$run/in/net.v" "$run/in/net.v" "$RENAMES" "$synth/fec.v"
 fi
 cp -r "$synth/hints" "$run/in/hints"
 

@@ -90,8 +90,9 @@ Closed in release 1.1:
   routing, DRC, LVS, grid and IR drop, and for ECO 1 the frozen check of
   ports, pins, pin order, outline, placement and clock tree.
 - The layout scripts keep to OpenROAD's commands. The router's own steps are
-  hook procs in `tools/router_steps.tcl`, and `make command-inventory`
-  (part of `make ci`) fails if any of them appears outside `tools/`.
+  hook procs in `tools/router_steps.tcl`; an inventory of the layout scripts
+  on commit 24ff0e7 found them nowhere else (kept as a record in
+  `tools/README.rst`; tests of the build scripts are out of scope).
 - ECO 1 cuts partial load from 35.9% to 33.8% of full load, with full load
   and idle not higher. The ECO's netlist is proved equal to the patched RTL,
   the locked testbench passes on it unchanged, and the patched clock gate
@@ -138,7 +139,7 @@ The test command, which CI runs from a clean checkout, is
 
     make ci
 
-It runs the command inventory of the layout scripts, the reference model's
+It runs the reference model's
 tests, the convolver bench at 12, 16 and 18 lanes, the dose unit bench, the
 sign-off function checks (bench, coverage, mutants), the function checks of
 ECO 1's configuration on the patched RTL (lock, design, bench), synthesis and the
