@@ -14,6 +14,9 @@ NETLIST ?= build/layout/place_detail.v
 SPEF ?=
 POWER_DEF ?= $(if $(SPEF),,$(wildcard $(NETLIST:.v=.def)))
 POWER_THREADS ?= 4
+# The netlist's top module, and the list of the bench's files
+POWER_TOP ?= fec
+POWER_BENCH_LIST ?= tb/files.f
 
 # Flops start from a random state, as on silicon, so that no net stays unknown
 # once it is used.
@@ -57,14 +60,14 @@ $(POWER_DESIGN): FORCE
 	  mv $@.new $@; \
 	fi
 
-$(POWER_OUT)/sim.f: $(POWER_DIR)/cells/cells.f $(POWER_DESIGN) macros/files.f tb/files.f
+$(POWER_OUT)/sim.f: $(POWER_DIR)/cells/cells.f $(POWER_DESIGN) macros/files.f $(POWER_BENCH_LIST)
 	cat $(POWER_DIR)/cells/cells.f macros/files.f > $@
 	echo $(POWER_OUT)/netlist.v >> $@
-	cat tb/files.f >> $@
+	cat $(POWER_BENCH_LIST) >> $@
 	echo scripts/power/fec_power_tb.sv >> $@
 
 # Full run
-$(POWER_OUT)/%.probe.log: $(POWER_OUT)/sim.f scripts/power/fec_power_tb.sv tb/fec_tb.sv
+$(POWER_OUT)/%.probe.log: $(POWER_OUT)/sim.f scripts/power/fec_power_tb.sv $(shell cat $(POWER_BENCH_LIST) 2>/dev/null)
 	$(POPPY) sim -f $< --top fec_power_tb -nospecify -initreg random:$(POWER_SEED) --threads $(POWER_THREADS) \
 	  --build-threads $(POWER_THREADS) +test=$* +period_ns=0.941 > $@.new 2>&1 || { grep -v 'names an instance' $@.new | tail -n 20; exit 1; }
 	grep -q '^BENCH PASS' $@.new || { grep -v 'names an instance' $@.new | tail -n 20; exit 1; }
@@ -88,10 +91,10 @@ $(POWER_OUT)/%.nets.saif: $(POWER_OUT)/%.window $(POWER_OUT)/sim.f
 	mv $@.new $@
 
 $(POWER_OUT)/%.pins.saif: $(POWER_OUT)/%.nets.saif scripts/power/saif_pins.py
-	$(PYTHON) scripts/power/saif_pins.py $(POWER_OUT)/netlist.v $< $@ --scope fec_power_tb/bench/dut
+	$(PYTHON) scripts/power/saif_pins.py $(POWER_OUT)/netlist.v $< $@ --scope fec_power_tb/bench/dut --top $(POWER_TOP)
 
 $(POWER_OUT)/%.power.txt: $(POWER_OUT)/%.pins.saif $(POWER_DESIGN) scripts/power/power.tcl constraints/fec_func.sdc
-	RUN=$* NETLIST=$(POWER_OUT)/netlist.v ACTIVITY=$< OUT=$(POWER_OUT) \
+	RUN=$* NETLIST=$(POWER_OUT)/netlist.v ACTIVITY=$< OUT=$(POWER_OUT) TOP=$(POWER_TOP) \
 	  SPEF=$(if $(SPEF),$(POWER_OUT)/parasitics.spef) DEF=$(if $(POWER_DEF),$(POWER_OUT)/layout.def) \
 	  $(OPENROAD) -no_splash -threads $(POWER_THREADS) -exit scripts/power/power.tcl > $(POWER_OUT)/$*.power.log 2>&1 \
 	  || { grep -v STA-1212 $(POWER_OUT)/$*.power.log | tail -n 20; exit 1; }

@@ -7,11 +7,13 @@ SIM_THREADS ?= 4
 
 GATE_SIM_DIR ?= build/verif
 GATE_NETLIST ?= build/layout/place_detail.v
+# The netlist's top module
+GATE_TOP ?= fec
 KIT_CELL_DIR := $(GATE_SIM_DIR)/cells
 GATE_MODELS := macros/fakeram_256x128.sv macros/fakeram_256x64.sv macros/fakeregfile_128x64.sv
 
 # The netlist runs from X on the kit's cell models, without their timing.
-GATE_SIM = $(POPPY) sim -f $(KIT_CELL_DIR)/cells.f $(GATE_MODELS) $(GATE_NETLIST) -nospecify --threads $(SIM_THREADS)
+GATE_SIM = $(POPPY) sim -f $(KIT_CELL_DIR)/cells.f $(GATE_MODELS) $(GATE_NETLIST) -nospecify --threads $(SIM_THREADS) -D FEC_TOP=$(GATE_TOP)
 
 SCAN_DIR ?= $(GATE_SIM_DIR)/scan
 # Empty: chain lengths and polarities are traced from GATE_NETLIST itself
