@@ -15,6 +15,7 @@ include tools/sim.mk
 include tools/power.mk
 include tools/views.mk
 include tools/eco.mk
+include tools/fec16.mk
 
 .PHONY: help ci cases model-test conv-test dose-test bench function eco-function early signoff own-checks
 
@@ -30,7 +31,10 @@ help:
 	@echo "make eco-final   ECO 1 on the released layout: patched RTL, its synthesis, the ECO stage, GDS, picture"
 	@echo "make eco-views   hand-off views of ECO 1's layout, read back and held to the release's LEF"
 	@echo "make eco-signoff the whole sign-off of ECO 1 and its own checks, after make signoff's release part"
-	@echo "make signoff     everything from a clean checkout to GDS, release 1.0.1 and ECO 1, each with the whole"
+	@echo "make f16-place   the 16-lane derivative fec16 through detailed placement, in build/fec16"
+	@echo "make f16-final   the derivative to GDS, and f16-views its hand-off views"
+	@echo "make f16-signoff the whole sign-off of fec16 and its own checks"
+	@echo "make signoff     everything from a clean checkout to GDS, release 1.0.1, ECO 1 and fec16, each with the whole"
 	@echo "                 sign-off and the project's own checks"
 	@echo "                 (SIGNOFF_FLAGS=--record writes the sign-off figures to runs/signoff.csv)"
 	@echo "make layout-reports  hold buffers and clock insertion delay of the final layout"
@@ -61,19 +65,33 @@ early: $(LAYOUT_DIR)/place_detail.def
 eco-function: eco-src
 	$(SIGNOFF) run signoff/fec_eco1.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/eco_function
 
-ci: model-test conv-test dose-test function eco-function place eq-place early check_floorplan scan-test xprop-test
+# Function checks of the 16-lane derivative's configuration on its patched RTL
+f16-function: f16-src
+	$(SIGNOFF) run signoff/fec16.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/fec16_function
+
+# Constraints and taps of the derivative's placed layout
+f16-early: $(F16_LAYOUT)/place_detail.def
+	$(SIGNOFF) run signoff/fec16.toml --early $< -j $(SIGNOFF_JOBS) --out build/signoff/fec16_early
+
+f16-check-floorplan: $(F16_LAYOUT)/place_detail.odb
+	LEVEL=fec16 $(OPENROAD) -exit scripts/check_floorplan.tcl
+
+ci: model-test conv-test dose-test function eco-function place eq-place early check_floorplan scan-test xprop-test \
+  f16-function f16-place f16-eq-place f16-early f16-check-floorplan
 
 # Whole sign-off and the project's own checks on the final layout
 # Every check runs, and the target fails at the end if any of them failed.
 FINAL_NETLIST := $(LAYOUT_DIR)/final.v
 SIGNOFF_OUT := build/signoff/fec
 
-signoff: final views eco-final eco-views
+signoff: final views eco-final eco-views f16-final f16-views
 	status=0; \
 	$(SIGNOFF) run signoff/fec.toml -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(SIGNOFF) run signoff/fec_eco1.toml -j 8 $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory eco-own-checks || status=1; \
+	$(SIGNOFF) run signoff/fec16.toml -j 8 $(SIGNOFF_FLAGS) --out $(F16_SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory f16-own-checks || status=1; \
 	exit $$status
 
 own-checks: final
@@ -138,3 +156,35 @@ layout-reports: final
 doc/layout.png: flow/picture.tcl $(ECO_LAYOUT)/final.def
 	LAYOUT=$(ECO_LAYOUT) STAGE=final IMAGE=$@ WIDTH=720 QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/picture.tcl \
 	  > $(ECO_LOGS)/readme_picture.log 2>&1 || { tail -n 30 $(ECO_LOGS)/readme_picture.log; exit 1; }
+
+# The derivative's own checks: scan shift and four-state runs, cell shares,
+# power of the three workloads, floorplan and scan check, hold buffers and
+# clock latency, and the equivalence of its final netlist with the patched RTL
+F16_FINAL_NETLIST := $(F16_LAYOUT)/final.v
+
+f16-own-checks: f16-final
+	status=0; \
+	$(MAKE) --no-print-directory scan-test GATE_NETLIST=$(F16_FINAL_NETLIST) GATE_TOP=fec16 SCAN_DIR=build/verif/scan_fec16 || status=1; \
+	$(MAKE) --no-print-directory xprop-test GATE_NETLIST=$(F16_FINAL_NETLIST) GATE_TOP=fec16 XPROP_DIR=build/verif/xprop_fec16 || status=1; \
+	$(MAKE) --no-print-directory cell-shares NETLIST=$(F16_FINAL_NETLIST) || status=1; \
+	$(MAKE) --no-print-directory power NETLIST=$(F16_FINAL_NETLIST) SPEF=$(wildcard $(F16_SIGNOFF_OUT)/parasitics/TT.spef) \
+	  POWER_DIR=$(F16)/power POWER_TOP=fec16 POWER_BENCH_LIST=$(F16)/bench.f || status=1; \
+	$(MAKE) --no-print-directory f16-check-floorplan || status=1; \
+	$(MAKE) --no-print-directory f16-layout-reports || status=1; \
+	$(MAKE) --no-print-directory f16-eq-final || status=1; \
+	exit $$status
+
+.PHONY: f16-function f16-early f16-check-floorplan f16-own-checks f16-signoff f16-layout-reports
+f16-signoff: f16-final f16-views
+	status=0; \
+	$(SIGNOFF) run signoff/fec16.toml -j 8 $(SIGNOFF_FLAGS) --out $(F16_SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory f16-own-checks || status=1; \
+	exit $$status
+
+f16-layout-reports: f16-final
+	@mkdir -p $(F16_LAYOUT)/reports
+	$(PYTHON) scripts/hold_buffers.py $(F16_FINAL_NETLIST) | tee $(F16_LAYOUT)/reports/hold_buffers.txt
+	test -r $(F16_SIGNOFF_OUT)/parasitics/SS.spef || { echo "f16-layout-reports: no SS parasitics from sign-off"; exit 1; }
+	LEVEL=fec16 SPEF=$(F16_SIGNOFF_OUT)/parasitics/SS.spef $(OPENROAD) -no_init -exit scripts/clock_latency.tcl \
+	  > $(F16_LOGS)/clock_latency.log 2>&1 || { tail -n 20 $(F16_LOGS)/clock_latency.log; exit 1; }
+	head -n 12 $(F16_LAYOUT)/reports/clock_latency.txt

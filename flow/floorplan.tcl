@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] settings.tcl]
 
 read_libraries
 read_verilog $netlist
-link_design fec
+link_design $top
 
 set db [ord::get_db]
 set block [ord::get_db_block]

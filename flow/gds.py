@@ -1,6 +1,6 @@
 # GDS of the routed block from its DEF and the kit's cell layouts (KLayout)
 #
-# klayout -zz -r flow/gds.py -rd def_file=DEF -rd gds_file=GDS
+# klayout -zz -r flow/gds.py -rd def_file=DEF -rd gds_file=GDS [-rd top_name=TOP]
 
 import os
 import re
@@ -9,7 +9,11 @@ import sys
 import pya
 
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
-top_name = "fec"
+# The block's top is fec; a derivative passes its own
+try:
+    top_name
+except NameError:
+    top_name = "fec"
 
 # The SRAM macros have no layout in the kit, so they stay as empty cells
 # that the checks treat as black boxes.

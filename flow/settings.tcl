@@ -2,11 +2,32 @@
 
 set flow_dir [file dirname [file normalize [info script]]]
 set project_dir [file dirname $flow_dir]
-set build_dir $project_dir/build/layout
+
+# Level
+# The block is the level fec, built in build/. A derivative names its level
+# in LEVEL: it is built in build/LEVEL/ from its own netlist, its top takes
+# the level's name, and flow/levels/LEVEL.tcl, read at the end of this file,
+# sets the figures that differ from the block's.
+set level fec
+if {[info exists ::env(LEVEL)]} {
+  set level $::env(LEVEL)
+}
+set top $level
+set level_settings ""
+if {$level eq "fec"} {
+  set level_dir $project_dir/build
+} else {
+  set level_dir $project_dir/build/$level
+  set level_settings $flow_dir/levels/$level.tcl
+  if {![file readable $level_settings]} {
+    error "level $level has no settings file $level_settings"
+  }
+}
+set build_dir $level_dir/layout
 set report_dir $build_dir/reports
 file mkdir $build_dir $report_dir
 
-set netlist $project_dir/build/synth/fec.v
+set netlist $level_dir/synth/$top.v
 if {[info exists ::env(NETLIST)]} {
   set netlist $::env(NETLIST)
 }
@@ -300,4 +321,9 @@ foreach flavour {L R SL} {
   foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
     lappend filler_cells ${cell}_ASAP7_75t_$flavour
   }
+}
+
+# Settings of a derivative level
+if {$level_settings ne ""} {
+  source $level_settings
 }

@@ -7,7 +7,7 @@ set_thread_count 4
 if {[info exists ::env(LAYOUT)]} {
   set build_dir [file normalize $::env(LAYOUT)]
 }
-set views_dir $project_dir/build/views
+set views_dir $level_dir/views
 if {[info exists ::env(VIEWS)]} {
   set views_dir [file normalize $::env(VIEWS)]
 }
@@ -161,7 +161,7 @@ proc write_file {name text} {
 if {$corner eq "" && $mode eq ""} {
 
   # Netlist
-  write_verilog $views_dir/fec.v
+  write_verilog $views_dir/$top.v
 
   # Outline
   # The L as its edges, and as rectangles between the heights of its corners
@@ -225,7 +225,7 @@ if {$corner eq "" && $mode eq ""} {
   # The kit's technology LEF has no OVERLAP layer, so the layer that
   # carries the L comes in a file of its own beside the abstract.
   set overlap_layer OVERLAP
-  write_file $views_dir/fec_tech.lef [join [list \
+  write_file $views_dir/${top}_tech.lef [join [list \
     "# OVERLAP layer of the FEC block's abstract, written by flow/views.tcl" \
     "VERSION 5.8 ;" \
     "BUSBITCHARS \"\[\]\" ;" \
@@ -239,7 +239,7 @@ if {$corner eq "" && $mode eq ""} {
     ""] \n]
 
   set lines [list "# Abstract of the FEC block, written by flow/views.tcl from the routed database." \
-    "# The layer $overlap_layer is defined in fec_tech.lef."]
+    "# The layer $overlap_layer is defined in ${top}_tech.lef."]
   foreach line [lrange $abstract_lines 0 [expr {$obstruction_start - 1}]] {
     if {![string match "#*" $line]} {
       lappend lines $line
@@ -264,7 +264,7 @@ if {$corner eq "" && $mode eq ""} {
     }
   }
   lappend lines "  END" "END [$block getName]" "" "END LIBRARY" ""
-  write_file $views_dir/fec.lef [join $lines \n]
+  write_file $views_dir/$top.lef [join $lines \n]
 
   # Parasitics
   # The kit has one set of extraction rules, so one extraction gives the
@@ -272,12 +272,12 @@ if {$corner eq "" && $mode eq ""} {
   source $platform_dir/setRC.tcl
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   foreach {role tag} $corner_tags {
-    write_spef $views_dir/fec_$tag.spef
+    write_spef $views_dir/${top}_$tag.spef
   }
 
 } elseif {$mode ne ""} {
 
-  read_spef $views_dir/fec_SS.spef
+  read_spef $views_dir/${top}_SS.spef
   set ::clock_tree_built 1
   set source_file [dict get $mode_sdc_files $mode]
   read_sdc $source_file
@@ -339,8 +339,8 @@ if {$corner eq "" && $mode eq ""} {
   # which is then swapped for the chosen register, so that the file stands
   # without the helper. It also names the slow library of each driving
   # cell, which is left out, so that each corner takes its own.
-  write_sdc $work_dir/fec_$mode.sdc
-  set text [read_file $work_dir/fec_$mode.sdc]
+  write_sdc $work_dir/${top}_$mode.sdc
+  set text [read_file $work_dir/${top}_$mode.sdc]
   regsub -all -line {^# (generated-by|libraries:).*\n} $text {} text
   regsub -all -line {^(set_driving_cell.*) -library \S+} $text {\1} text
   set chosen [lsort -unique [regexp -all -inline {\-reference_pin \[get_pins \{[^\}]+\}\]} $text]]
@@ -348,11 +348,11 @@ if {$corner eq "" && $mode eq ""} {
     error "the written constraints hold [llength $chosen] reference pins, not one"
   }
   set text [string map [list [lindex $chosen 0] "-reference_pin \[get_pins {$reference}\]"] $text]
-  write_file $views_dir/fec_$mode.sdc "$header$text"
+  write_file $views_dir/${top}_$mode.sdc "$header$text"
 
 } else {
 
-  read_spef $views_dir/fec_$corner.spef
+  read_spef $views_dir/${top}_$corner.spef
   set ::clock_tree_built 1
 
   # Timing model
@@ -367,5 +367,5 @@ if {$corner eq "" && $mode eq ""} {
   set model_sdc $work_dir/model_$corner.sdc
   write_file $model_sdc $text
   read_sdc $model_sdc
-  write_timing_model -library_name fec_$corner -cell_name fec $views_dir/fec_$corner.lib
+  write_timing_model -library_name ${top}_$corner -cell_name $top $views_dir/${top}_$corner.lib
 }

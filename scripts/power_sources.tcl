@@ -7,7 +7,7 @@ set def_file $build_dir/final.def
 if {[info exists ::env(DEF)]} {
   set def_file $::env(DEF)
 }
-set output_file $project_dir/signoff/fec.sources.toml
+set output_file $project_dir/signoff/$level.sources.toml
 if {[info exists ::env(OUTPUT)]} {
   set output_file $::env(OUTPUT)
 }

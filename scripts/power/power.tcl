@@ -1,5 +1,5 @@
 # Power of one bench run at TT from its pin activity
-# Environment: RUN, NETLIST, ACTIVITY, OUT; optional SPEF, DEF, SDC, SCOPE
+# Environment: RUN, NETLIST, ACTIVITY, OUT; optional SPEF, DEF, SDC, TOP, SCOPE
 
 set script_dir [file dirname [file normalize [info script]]]
 set project_dir [file dirname [file dirname $script_dir]]
@@ -20,7 +20,8 @@ set netlist [setting NETLIST]
 set activity [setting ACTIVITY]
 set out_dir [setting OUT]
 set sdc_file [setting SDC $project_dir/constraints/fec_func.sdc]
-set scope [setting SCOPE fec]
+set top_name [setting TOP fec]
+set scope [setting SCOPE $top_name]
 set spef_file [setting SPEF none]
 set def_file [setting DEF none]
 foreach file [list $netlist $activity $sdc_file] {
@@ -59,7 +60,7 @@ foreach master $macro_masters {
 
 # Design and constraints
 read_verilog $netlist
-link_design fec
+link_design $top_name
 read_sdc $sdc_file
 
 # Once the clock port drives buffers alone, the tree is built, and the clock

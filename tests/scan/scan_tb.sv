@@ -1,6 +1,11 @@
 // Scan shift test of a scan-inserted netlist
 `timescale 1ns / 1ps
 
+// The netlist's top: fec, or a derivative's, given with -D FEC_TOP=NAME
+`ifndef FEC_TOP
+`define FEC_TOP fec
+`endif
+
 module scan_tb;
 
   localparam int CHAINS = 12;
@@ -24,7 +29,7 @@ module scan_tb;
   logic [CHAINS-1:0] scan_in;
   logic [CHAINS-1:0] scan_out;
 
-  fec dut (
+  `FEC_TOP dut (
     .core_clk(core_clk),
     .core_rst_n(core_rst_n),
     .in_valid(in_valid),

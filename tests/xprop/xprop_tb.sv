@@ -1,6 +1,11 @@
 // Four-state reset test of a netlist: no unknown control output once reset has acted
 `timescale 1ns / 1ps
 
+// The netlist's top: fec, or a derivative's, given with -D FEC_TOP=NAME
+`ifndef FEC_TOP
+`define FEC_TOP fec
+`endif
+
 module xprop_tb;
 
   localparam int RESET_CYCLES = 8;
@@ -27,7 +32,7 @@ module xprop_tb;
   logic [11:0] scan_in;
   logic [11:0] scan_out;
 
-  fec dut (
+  `FEC_TOP dut (
     .core_clk(core_clk),
     .core_rst_n(core_rst_n),
     .in_valid(in_valid),
