@@ -26,7 +26,7 @@ foreach inst [$block getInsts] {
   }
   set x_low ""
   foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+    if {[[$iterm getMTerm] getSigType] ni $pin_edge_blockage_types} {
       continue
     }
     set box [$iterm getBBox]

@@ -304,6 +304,7 @@ set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4x
 set routing_adjustment 0.2
 set pin_edge_blockage_layer M5
 set pin_edge_blockage_margin 0.1
+set pin_edge_blockage_types {SIGNAL}
 
 # Repair on the routed database
 # Sign-off's own extraction reads hold at FF 2 to 4 ps worse than the
