@@ -11,7 +11,10 @@ case does not fail on the design, so the row gives the reason and the run
 that shows it. R14 to R18 come from the review of the plan for ECO 1, the
 stage gates in the dose unit (FEC block specification, Stage gates in the
 dose unit), which the reviewer worked through with only the requirements
-and that plan.
+and that plan. R19 to R26 come from the review of the plan for the
+16-lane derivative ``fec16`` (FEC block specification, The 16-lane
+derivative), worked through in the same way with only the requirements and
+that plan.
 
 .. list-table::
    :header-rows: 1
@@ -227,3 +230,85 @@ and that plan.
        is missing from the layout.
      - Release 1.0.1 rebuild (checksums of ``final.def`` and ``final.v``)
        and the ECO stage's log
+   * - R19
+     - The derivative's notch is 103.68 x 77.76 um, the block's 101.74 x
+       76.41 um. A neighbour drawn for the block leaves gaps of 1.94 um and
+       1.35 um, the notch's vertical edge moves 2.92 um, and the 133 ingress
+       pins no longer line up with the neighbour's. The 376 ps input delay
+       assumes that the two blocks abut.
+     - Moderate
+     - None in the outline, which keeps the block's L proportions (notch
+       0.4 W by 0.45 H) and pin edges by design. The neighbour beside a
+       derivative takes the derivative's notch, and the integration notes
+       give its notch, inner corner and pin places from its LEF.
+     - Floorplan check of the derivative (outline and pin edges), and its
+       LEF, read back and held to its DEF by the view check
+   * - R20
+     - The row-pass SRAM's height rule leaves out the core margin. In core
+       coordinates the lower arm spans 1.08 to 93.96 um, and the plan's
+       6 um of room shrinks to 3.88 um, or to less with the SRAM on the
+       macro grid.
+     - Minor
+     - The plan states the rule in core coordinates, with the SRAM's bottom
+       on the 2.16 um macro grid: 2.16 + 84 + 5 = 91.16 um against the core
+       edge at 93.96 um, 2.80 um of room, and H of at least 167.7 um.
+     - Macro stage and floorplan check (no cell in a halo, every macro
+       inside the L)
+   * - R21
+     - The tile-store SRAMs flush with the core's top edge would reach
+       7.32 um below the notch line, not 8.64 um, and the plan gives no
+       reason for the other 1.32 um.
+     - Minor
+     - The plan says that every macro's y snaps to the 2.16 um grid where
+       the M4 tracks meet its pins, which puts the pairs 1.32 um below the
+       core's top edge.
+     - Macro stage log and floorplan check (tile store on the top edge)
+   * - R22
+     - The 37.5 um beside the notch's vertical edge includes the last
+       tile-store SRAM's 5 um halo, so only 32.5 um can hold ingress and
+       configuration cells.
+     - Minor
+     - The plan gives 32.5 um (29.6 um in the block).
+     - Placement of the derivative (no cell in a halo)
+   * - R23
+     - The plan's power reasoning takes the dose unit a third faster and the
+       partial run's tiles 14,400 cycles apart without showing either. At
+       16 lanes four map periods are 13,056 cycles, and a reading of the
+       workload as groups that fill their map period gives 4.5% fewer shots
+       a cycle, not a third more.
+     - Minor
+     - The plan derives both. The workload's groups of about 2,600 shots
+       follow the map rate (2,600 + 516 < 3,264), so the dose unit takes a
+       group every 3,264 cycles, and the partial run's stimulus is fixed at
+       one tile every 14,400 cycles.
+     - Workload run (map cycles) and the derivative's power check on the
+       three workloads
+   * - R24
+     - Only the top is renamed. A chip that holds both blocks and
+       simulates them from RTL sees every submodule twice, and with
+       release 1.0.1's RTL two different ``fec_dose`` modules.
+     - Moderate
+     - None in the design. The hand-off netlists are flat, with one module
+       each (``fec`` and ``fec16``). The derivative's submodules are those
+       of release 1.1's patched RTL, so a chip that simulates release 1.1
+       beside the derivative compiles each of them once. The integration
+       notes say that release 1.0.1's RTL must not stand beside the
+       derivative's.
+     - Both hand-off netlists read into one session and linked (run record
+       of the derivative)
+   * - R25
+     - The accumulate-loop argument names the wrong path. No broadcast is
+       inside the loop. The paths that gain load reach from the window's
+       registers into each lane's pre-adder, and the plan gives them no
+       slack.
+     - Minor
+     - The plan names those paths, and their slack is reported from the
+       routed derivative.
+     - Window-to-lane path report of the routed derivative (run record of
+       the derivative)
+   * - R26
+     - The plan ends with a heading and no text.
+     - None
+     - Not a fault of the plan. The excerpt given to the review ended at
+       the heading of the specification's next section.
+     - None needed

@@ -659,6 +659,144 @@ routed again, and the release's routed repair, fill and GDS follow. Ports,
 pins, outline, placement and the rest of the clock tree are unchanged, as
 the sign-off configuration of the ECO checks.
 
+The 16-lane derivative (fec16)
+------------------------------
+
+At 12 lanes a map takes 4,369 cycles, so the block meets the map rate only
+scaled to 16 lanes, and the chip sees one map every 4.1 us from each block.
+The derivative ``fec16`` is the block with ``LANES`` at 16 in an outline of
+its own, and it meets one map every 3,600 cycles as measured. It carries
+ECO 1's stage gates, so its function is that of release 1.1 with 16 lanes.
+The released block stays as it is and still builds.
+
+Sources
+~~~~~~~
+
+The derivative's RTL is the frozen RTL with ECO 1's patch and
+``fec16/lanes16.patch``, which renames the top to ``fec16`` and sets the
+default of ``LANES`` to 16. A chip that holds both blocks then sees two
+macros with their own names. The testbench is the locked testbench with
+its ``LANES`` copy at 16 and the top's new name
+(``fec16/bench_lanes16.patch``). ``make`` applies the patches to a copy in
+``build/fec16/src``, and ``rtl/`` and ``tb/`` stay as they are. Clock,
+modes, ports, the eight SRAM macros, the 12 scan chains, the clock gating
+and the constraints are those of the block, and so are the layout's stage
+scripts. The figures that differ are the level's settings in
+``flow/levels/fec16.tcl``.
+
+The convolver test already measures 3,264 cycles a map at 16 lanes, that
+is 192 batches of 17 cycles with window loading, the pass switch and the
+drain hidden behind batches (see `Map time`_). The testbench's workload run
+on the derivative's RTL gives the same 3,264 cycles, 100 shots per 100
+cycles in the burst run, and 16 lanes.
+
+Outline
+~~~~~~~
+
+The outline is sized from the derivative's own synthesized netlist by the
+rule of `Outline and utilization`_, with the same L (3:2 bounding box, notch
+0.4 W by 0.45 H at the upper right). Synthesis of the patched RTL gives
+55,011 cells and 16,384 registers. With every flop at scan-flop area the
+cells take 10,531.9 um2, the 982 SRAM inputs take one hold buffer each
+(71.6 um2), and the macros 8,707.8 um2, so the core must be
+19,311.3 / 0.54 = 35,762 um2. That gives H = 172.71 um, rounded up to two
+rows.
+
+==================  ==============================  ==============================
+Figure              Block (release 1.1)             Derivative
+==================  ==============================  ==============================
+Bounding box        254.34 x 169.56 um, 43,125.9    259.20 x 172.80 um, 44,789.8
+                    um2                             um2
+Notch               101.74 x 76.41 um               103.68 x 77.76 um
+Inner corner        (152.60, 93.15)                 (155.52, 95.04)
+L-shaped core       34,441.3 um2                    35,799.1 um2
+Utilization         54.0%                           53.9%
+==================  ==============================  ==============================
+
+The bounding box grows by 1.9% in each direction. Once the derivative's
+floorplan is settled its outline is fixed, and it never grows after that.
+
+Macros and regions
+~~~~~~~~~~~~~~~~~~
+
+The floorplan follows the data flow as in the block, and the macro rules of
+the macro stage place every SRAM again from the new core edges.
+
+* Every macro's y snaps to a 2.16 um grid, where the M4 tracks meet its
+  pins. The tile store's two facing pairs therefore stand 1.32 um below the
+  core's top edge, at y = 86.40 um, from x = 1.08 to 116.94 um with their
+  12 um channels. The 84 um SRAMs reach 8.64 um below the notch line.
+  Between the last pair's halo and the core edge under the notch, ingress
+  and configuration get 32.5 um (29.6 um in the block).
+* The row-pass SRAM stands in the lower-right corner with its pins facing
+  left. Its bottom snaps up from the core edge to y = 2.16 um, and its top
+  and halo reach 2.16 + 84 + 5 = 91.16 um. The core edge under the notch
+  lies at 0.55 H - 1.08 um, so H must be at least 167.7 um. At H =
+  172.80 um that edge is at 93.96 um, which leaves 2.80 um. The halo below
+  the SRAM lies outside the core, where no cell can go anyway.
+* The map SRAMs hang from the notch's lower edge as a facing pair, and the
+  wider arm gives them a 16.45 um channel (14.50 um in the block). The
+  queue's register file stays just left of the inner corner, back to back
+  with the first map SRAM.
+* The 128-bit density words still turn the corner from the tile store to
+  the window, and the partial-sum words travel the lower arm from the
+  row-pass SRAM to the lanes, each with a register stage at both ends. Both
+  runs grow with the outline, by about 2%.
+* The 16 lanes form four groups of four under their own lane gates
+  (``u_conv.u_lane_gate[0]`` to ``[3]``). The placer keeps each group
+  together below the upper arm's pairs and nearest the inner corner, as it
+  did with three groups.
+
+Broadcasts and the accumulate loop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Lane controls and the coefficient travel in a register pipeline beside the
+data, with one copy for each group of four lanes, so a fourth group adds a
+fourth copy and the fan-out of each copy stays at four lanes. The window's
+operand buses are the only broadcast that grows, from 12 to 16 lanes'
+loads. The lane gates' enables come from flops beside the gates near the
+clock root, as in the block, and there are four of them instead of three.
+The accumulate loop is that of the block (clear select, 36-bit add, hold on
+the gate's enable), and it is the block's worst placed path, with +59.9 ps
+at 12 lanes. A lane does not change with ``LANES``, and no broadcast is
+inside the loop, so the loop is expected to close at 941 ps as in the
+block. The paths that gain load are those from the window's registers into
+each lane's pre-adder, which now reach 16 lanes. Their slack is reported
+from the routed derivative.
+
+Clock tree, grid and IR drop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock tree is built as in the block, with its root at the centre of the
+L and the unit and lane gates around it, one more lane gate than the block.
+About 900 more flops (16,384 against 15,473) add about 6% of leaf buffers.
+The grid is the block's (M1 and M2 rails, straps on M5, M6 and M7) over
+the new core, and it is fed where the chip's M8 straps cross the M7 straps
+every 40 um. The macros count the same 13.4 mW, and the standard cells
+draw about a third more in the convolver at full load. The block's drop
+was 1.09% on VDD, so the derivative is expected at about 1.2%, well under
+3%.
+
+Power and scan
+~~~~~~~~~~~~~~
+
+At full load the convolver does a third more work a cycle. The workload
+run's groups of about 2,600 shots still follow the map rate, because
+2,600 + 516 is less than 3,264 cycles, so the dose unit takes a group every
+3,264 cycles instead of every 4,369, a third more shots a cycle. The
+partial run's stimulus is fixed at one tile every 14,400 cycles (four map
+periods of the specification's 3,600), and the work a tile is the same, so
+partial-load power changes little while full-load power rises.
+Partial load is therefore expected below the block's 33.8% of full load,
+and idle below its 2.3%, since the clock tree above the gates grows only by
+one lane gate. The targets are those of the block (idle at most 15%,
+partial load at most 40%).
+
+The 16,384 flops make 12 chains of 1,365 or 1,366 flops, stitched by
+location after global placement and again in clock-tree order after the
+tree, as in the block. Shifting one pattern in takes 1,366 cycles, or
+13.7 us at 100 MHz.
+
 Floorplan
 ---------
 
