@@ -188,3 +188,8 @@ f16-layout-reports: f16-final
 	LEVEL=fec16 SPEF=$(F16_SIGNOFF_OUT)/parasitics/SS.spef $(OPENROAD) -no_init -exit scripts/clock_latency.tcl \
 	  > $(F16_LOGS)/clock_latency.log 2>&1 || { tail -n 20 $(F16_LOGS)/clock_latency.log; exit 1; }
 	head -n 12 $(F16_LAYOUT)/reports/clock_latency.txt
+
+# Small picture of the routed derivative for the README
+doc/fec16_layout.png: flow/picture.tcl $(F16_LAYOUT)/final.def
+	LEVEL=fec16 STAGE=final IMAGE=$@ WIDTH=720 QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/picture.tcl \
+	  > $(F16_LOGS)/readme_picture.log 2>&1 || { tail -n 30 $(F16_LOGS)/readme_picture.log; exit 1; }
