@@ -40,8 +40,10 @@ router's own commands out of the layout scripts and left the layout as it
 was. Release 1.1 is release 1.0.1 with ECO 1, which adds stage gates to the
 dose unit (`Stage gates in the dose unit (ECO 1)`_). Its RTL change is a
 patch to the frozen RTL, and its layout change a script on the routed
-database of release 1.0.1. The measured figures are collected in `Sizes and
-margins`_.
+database of release 1.0.1. Release 1.2 adds the derivative ``fec16``, the
+block with ECO 1 at 16 lanes in an outline of its own, which meets the map
+rate as measured (`The 16-lane derivative (fec16)`_). The measured figures
+are collected in `Sizes and margins`_.
 
 Data flow and units
 -------------------
@@ -797,6 +799,50 @@ location after global placement and again in clock-tree order after the
 tree, as in the block. Shifting one pattern in takes 1,366 cycles, or
 13.7 us at 100 MHz.
 
+Result
+~~~~~~
+
+The derivative was laid out with the block's stage scripts and signed off
+on its own configuration (run record "The 16-lane derivative"). Its
+outline was fixed at 259.20 x 172.80 um in commit e1d07dd, which gave the
+same final DEF as the outline sized from the netlist. The first route left
+two M4 spacing markers at the register file's ``rclk`` pin, because the M5
+blockage over the macros' pin edges skipped the pins that the database
+takes as clock pins. The derivative's settings block those pins too, and
+the second route was clean. The block keeps its own setting, and its
+layout is unchanged.
+
+=============================================  ===============  ==================  ==================
+Figure                                         Limit            Release 1.1         Derivative
+=============================================  ===============  ==================  ==================
+Lanes and map cycles (workload run)            3,600 or less    12, 4,369           16, 3,264
+Cells after synthesis                                           50,460              55,011
+Registers                                                       15,473              16,384
+Bounding box                                                    43,125.9 um2        44,789.8 um2
+Setup, func, SS                                At least 0       +29.4 ps            +26.9 ps
+Hold, func and shift, FF                       At least 0       +3.7 ps             +4.0 ps
+Hold, func and shift, SS                       At least 0       +18.2 ps            +15.7 ps
+Mean clock arrival at port registers, SS, FF                    296 ps and 189 ps   299 ps and 191 ps
+Port registers from the mean clock arrival     47 ps            20 ps               14 ps
+Static IR drop, VDD and VSS                    3%               1.09% and 0.93%     1.11% and 0.92%
+Standard cells, without fill, decap and taps                    56,009              60,820
+Standard-cell area                                              10,473 um2          11,156 um2
+Hold buffers                                                    814                 981
+SLVT share of cells                            35% or less      9.0%                8.9%
+Flops behind clock gates                       90% or more      99.8%               99.8%
+Full load, TT, standard cells                                   31.42 mW            35.40 mW
+Partial load                                   40% of full      10.62 mW, 33.8%     9.56 mW, 27.0%
+Idle                                           15% of full      0.716 mW, 2.3%      0.776 mW, 2.2%
+=============================================  ===============  ==================  ==================
+
+The worst setup path lies inside a lane, from ``partial_sum_q`` to
+``product_q``, and the paths from the window's registers into the lanes'
+operand registers have 505 to 635 ps of slack in the four groups at SS
+(``scripts/window_paths.tcl``). Partial load fell to 27.0% of full load, as
+the plan expected. Full load rose by 13%, and partial load itself fell by
+10%, since the convolver finishes each tile in fewer cycles and its gates
+then stay closed longer. Hold buffers rose by 167, 76 of them at SRAM inputs.
+
 Floorplan
 ---------
 
@@ -1235,6 +1281,11 @@ Known limits
   through them, and their power, is an estimate.
 * At 12 lanes a map takes 4,369 cycles. That meets the goal scaled to 16
   lanes (3,277 against 3,600) but not 3,600 cycles in absolute terms.
+* In the derivative's sign-off, control mutant 109 survives. It changes
+  the restore step of the window's slot rings. At 16 lanes every batch
+  takes exactly one segment slot, which is loaded again in full before its
+  next batch, so the restored value is never read. This is reasoning only,
+  and no proof or test shows it.
 * Three mutants keep a clock gate open or change a reset value that no port
   shows. Only the clock gate checks catch them, and those run in the second
   bench, which the sign-off command does not count at a release. The main

@@ -30,6 +30,9 @@ No.  Record                             Commit     Stage reached   WNS      TNS 
                                                    eq-eco FAIL
 18   013-release-1.1, release 1.0.1     dd13847    SIGNOFF PASS    +29.3    0        +3.7      0         0        10,461    746
 19   013-release-1.1, ECO 1             dd13847    SIGNOFF PASS    +29.4    0        +3.7      0         0        10,473    814
+20   014-fec16 (first route)            e8b9231    final, 2        +22.0    0        +6.1      0         2        n/a       n/a
+                                                   router markers
+21   014-fec16 (--record)               821d933    SIGNOFF PASS    +26.9    0        +4.0      0         0        11,156    981
 ===  =================================  =========  ==============  =======  =======  ========  ========  =======  ========  ============
 
 Run 6's slack and hold are the flow's own figures, since its sign-off run
@@ -49,4 +52,6 @@ record, which had no row for the ECO yet. Runs 16 to 19 are the sign-off
 runs of two release runs from an empty build folder. In the first (runs 16
 and 17) every sign-off check and own check passed but the ECO's own
 equivalence job, which ended inconclusive on the renamed divider registers.
-The second (runs 18 and 19), with that job fixed, is release 1.1.
+The second (runs 18 and 19), with that job fixed, is release 1.1. Runs 20 and 21 are the 16-lane derivative ``fec16``. Run
+20's slack and hold are the flow's own figures, since it stopped at the
+router's two markers and was not signed off.
