@@ -26,6 +26,10 @@ project's checks on each final netlist, with the parasitics that its
 sign-off run extracted. Where a figure did not change from release 1.0, the
 release 1.0 run gave it too.
 
+The notes also cover the 16-lane derivative ``fec16``, released as part of
+release 1.2, in a section of its own (`The 16-lane derivative (fec16)`_).
+Every other section describes the block at 12 lanes.
+
 Changes in release 1.1
 ----------------------
 
@@ -415,6 +419,219 @@ shift. Each mode holds it constant, so its change is not timed: the tester
 changes it with ``core_clk`` stopped, or with a whole shift period (10 ns)
 before the next clock edge. Capture runs in the functional mode, whose
 timing is signed off at 941 ps.
+
+The 16-lane derivative (fec16)
+------------------------------
+
+The derivative ``fec16`` is the block with 16 convolver lanes in an outline
+of its own. Its RTL is the frozen RTL with ECO 1's patch and
+``fec16/lanes16.patch``, which renames the top to ``fec16`` and sets the
+default of ``LANES`` to 16, so its function at the ports is that of
+release 1.1 (FEC block specification, The 16-lane derivative). The 16 lanes
+form four groups under four lane gates, where the block has three. With
+them the derivative meets the map rate as measured, and a chip can hold
+both blocks side by side, since their tops have different names.
+
+The clock, the modes, the port budgets and the constraints are the block's,
+and so are the eight SRAM macros, the 12 scan chains, the clock gating, the
+power grid with its straps on M5 to M7, the routing layers (M1 to M7) and
+the IR feed points at the chip's M8 straps every 40 um. The derivative differs
+in the figures below, in its outline and its pin places, in its power and
+in its hold buffers. Every figure in this section comes from the
+derivative's whole sign-off run on the working build and from the project's
+own checks on its final netlist (run record "The 16-lane derivative").
+
+=====================================  ======================  ======================
+Figure                                 Block (release 1.1)     Derivative
+=====================================  ======================  ======================
+Lanes (lane gates)                     12 (3)                  16 (4)
+Cells after synthesis                  50,460                  55,011
+Registers                              15,473                  16,384
+Bounding box                           254.34 x 169.56 um      259.20 x 172.80 um
+Cycles a map (testbench workload run)  4,369                   3,264
+Hold buffers in the final netlist      814                     981
+=====================================  ======================  ======================
+
+The block's figures come from the release run of release 1.1 (run record
+"Release 1.1 sign-off").
+
+Hand-off set of fec16
+~~~~~~~~~~~~~~~~~~~~~
+
+``make f16-final`` writes the derivative's routed database and GDS into
+``build/fec16/layout``, and ``make f16-views`` writes its other views into
+``build/fec16/views``. The views are of the same kinds as the block's and
+are made in the same way, with ``flow/views.tcl`` run once for each set of
+views. Each corner's Liberty model is written in a session of its own, with
+only that corner's libraries loaded. ``make signoff`` builds all three
+levels (release 1.0.1, ECO 1 and the derivative) from a clean checkout.
+
+===================  ========================================  ==============================================
+View                 File                                      Content
+===================  ========================================  ==============================================
+Routed database      ``build/fec16/layout/final.odb``          The placed and routed derivative
+GDS                  ``build/fec16/layout/final.gds``          The merged layout of the derivative
+Netlist              ``fec16.v``                               The final netlist, flat, one module
+LEF                  ``fec16.lef``                             Abstract with pins, obstructions, the L as
+                                                               OVERLAP rectangles and the M7 power straps
+Technology LEF       ``fec16_tech.lef``                        The OVERLAP layer that the abstract uses
+SPEF, SS and FF      ``fec16_SS.spef``, ``fec16_FF.spef``      Parasitics of the routed derivative
+SDC                  ``fec16_func.sdc``, ``fec16_shift.sdc``   Stand-alone constraints of the ``func`` and
+                                                               ``shift`` modes
+Liberty, SS and FF   ``fec16_SS.lib``, ``fec16_FF.lib``        Timing models of the derivative
+===================  ========================================  ==============================================
+
+The abstract's SIZE is 259.2 x 172.8 um, and its two OVERLAP rectangles,
+(0, 0) to (259.20, 95.04) and (0, 95.04) to (155.52, 172.80), cover the die
+polygon exactly. The supply pins are 48 VDD and 48 VSS straps on M7. The
+read-back check found no fault in the derivative's views, and the placed
+and final netlists are proved equivalent to the patched RTL with
+``scan_en`` held low (run record "The 16-lane derivative"). As in the block, ``fec16_shift.sdc`` holds
+``scan_en`` high at the SE pins of the 16,384 scan flops rather than at its
+port.
+
+The hand-off netlists are flat, with one module each (``fec`` and
+``fec16``). In RTL only the top is renamed, and the derivative's submodules
+are those of release 1.1's patched RTL, so an RTL simulation of release 1.1
+beside the derivative compiles each of them once. Release 1.0.1's RTL must
+not stand beside the derivative's in one RTL simulation, because it brings a
+second, different ``fec_dose`` under the same name (FEC block design
+review, R24).
+
+Outline of fec16
+~~~~~~~~~~~~~~~~
+
+The derivative keeps the block's L, a 3:2 bounding box with the notch at
+the upper right, 0.4 W wide and 0.45 H tall. It was sized from its own
+synthesized netlist by the block's rule, and its height was fixed at
+172.80 um in commit e1d07dd. It never grows after that.
+
+======================  ==================================================
+Figure                  Value
+======================  ==================================================
+Bounding box (W x H)    259.20 x 172.80 um, 44,789.8 um2
+Notch (W x H)           103.68 x 77.76 um, inner corner at (155.52, 95.04)
+Die polygon             (0, 0), (259.20, 0), (259.20, 95.04),
+                        (155.52, 95.04), (155.52, 172.80), (0, 172.80)
+Core                    The same L, 1.08 um inside the die
+L-shaped core area      35,799.1 um2
+Utilization over the L  53.9% by the sizing rule, 55.1% after placement
+======================  ==================================================
+
+The bounding box is 1.9% larger than the block's in each direction, so the
+notch's vertical edge lies 2.92 um further right and its lower edge
+1.89 um higher. A short-range correction block drawn for the block's notch
+would leave gaps of 1.94 um and 1.35 um beside a derivative, and the
+376 ps input delay assumes that the two blocks abut. The neighbour of a
+derivative must therefore be drawn for the derivative's notch (FEC block
+design review, R19). The macros keep the block's arrangement, placed again
+from the new core edges, and the channel between the map SRAMs widens to
+16.45 um.
+
+Pins of fec16
+~~~~~~~~~~~~~
+
+The pins stand on the block's edges, in the block's order. The positions
+are pin centres in the derivative's layout, in um from the lower-left
+corner of its bounding box.
+
+======================================  ===========  =====  =============================================
+Ports                                   Edge         Layer  Position
+======================================  ===========  =====  =============================================
+``in_*`` (133 pins)                     Notch's      M4     x = 155.33, y from 97.50 to 170.36
+                                        vertical
+                                        edge
+``out_*`` (67 pins)                     Bottom       M5     y = 0.04, x from 157.74 to 164.08, within an
+                                                            allowed range of 157.68 to 236.38
+``core_clk``, ``core_rst_n``,           Left         M4     x = 0.10, y from 3.61 to 79.93, below the
+``scan_en``, ``scan_in``, ``scan_out``                      tile store SRAMs
+(27 pins)
+======================================  ===========  =====  =============================================
+
+As in the block, the ``in_*`` pins stand two M4 track pitches inside the
+notch edge, with the record's control bits at the middle, and each chain's
+``scan_in`` and ``scan_out`` stand together on the left edge.
+
+Timing and clock of fec16
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The port budgets, the modes and the uncertainties are those of the block
+(`Port timing`_ and `Clock and reset`_). The read-back check times every
+port from the derivative's stand-alone SDCs with its SS parasitics (run
+record "The 16-lane derivative"):
+
+=======  ===========  ======================  ===========  ==========
+Mode     Ports timed  Not counted             Worst setup  Worst hold
+=======  ===========  ======================  ===========  ==========
+func     225          ``core_clk``,           114.7 ps     39.2 ps
+                      ``scan_en``
+shift    226          ``core_clk``            5,397.6 ps   39.3 ps
+=======  ===========  ======================  ===========  ==========
+
+Sign-off gives the routed figures below, with extracted parasitics (run
+record "The 16-lane derivative").
+
+========================================  ===========  =====================================
+Figure                                    Limit        Sign-off
+========================================  ===========  =====================================
+Setup, ``func``, SS                       At least 0   +26.9 ps
+Hold, ``func`` and ``shift``, FF          At least 0   +4.0 ps
+Hold, ``func`` and ``shift``, SS          At least 0   +15.7 ps
+Setup, ``shift``, SS                      At least 0   +5,570 ps
+Mean clock arrival at port registers                   299.3 ps (SS), 229.1 ps (TT),
+                                                       191.2 ps (FF)
+Clock skew                                             33 ps
+Port registers from the mean arrival      47 ps        14 ps
+Clock-pin slew, TT                        60 ps        41 ps
+========================================  ===========  =====================================
+
+The worst setup path lies inside a lane, from ``partial_sum_q`` to
+``product_q``, and the worst hold path runs from the tile store's write
+data to the SRAM's ``wd_in``. The chip must time the boundary against the
+derivative's own mean insertion delay at the port registers, which its
+Liberty models already include (299.3 ps at SS and 191.2 ps at FF). Over
+all registers the mean arrival at SS is 324.6 ps, from 305.3 to 342.3 ps
+(own report ``scripts/clock_latency.tcl``). The routed derivative holds 981
+hold buffers: 386 at SRAM inputs, 188 on scan inputs and 407 elsewhere (own
+report ``scripts/hold_buffers.py``).
+
+The testbench's workload run on the derivative's RTL measures 3,264 cycles
+a map at 16 lanes, against the goal of at most 3,600. That is one map every
+3.07 us at 1.0625 GHz, where the block takes 4,369 cycles or 4.11 us. A
+burst runs 100 shots per 100 cycles (run record "The 16-lane derivative").
+
+Power, IR drop and scan of fec16
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Power is taken as for the block (`Power and IR drop`_), from the own power
+check on the final netlist at TT with extracted TT parasitics, and counts
+standard cells only (run record "The 16-lane derivative").
+
+=============  ==============  =======  ======  ===================
+Workload       Standard cells  Of full  Target  Block (release 1.1)
+=============  ==============  =======  ======  ===================
+Full load      35.397 mW       100%             31.415 mW
+Partial load   9.559 mW        27.0%    40%     10.622 mW, 33.8%
+Idle           0.776 mW        2.2%     15%     0.716 mW, 2.3%
+=============  ==============  =======  ======  ===================
+
+At full load the convolver does a third more work a cycle, while the
+partial run's stimulus is fixed at one tile every 14,400 cycles. With the
+SRAMs the workload run takes 61.94 mW in the own check, and the sign-off
+command's power check reads 67.45 mW. Of the standard cells 8.9%
+are SLVT, and 99.8% of the registers are behind clock gates (own checks).
+
+With the block's assumptions for the macros and the chip's M8 straps,
+sign-off measures a static IR drop of 1.11% on VDD and 0.92% on VSS,
+against 3%, with the worst drop at the shot queue's register file (run
+record "The 16-lane derivative").
+
+The 16,384 flops form 12 chains of 1,365 or 1,366 flops, so one pattern
+takes 1,366 shift cycles, or 13.7 us at 100 MHz. Chains 0, 1, 3, 4, 6, 7,
+9 and 10 hold 1,365 flops and return their pattern inverted at
+``scan_out``. The scan shift simulation of the final netlist passes through
+all 12 chains, and the four-state run passes too (own checks, run record
+"The 16-lane derivative").
 
 Known limits
 ------------
