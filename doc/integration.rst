@@ -438,8 +438,10 @@ power grid with its straps on M5 to M7, the routing layers (M1 to M7) and
 the IR feed points at the chip's M8 straps every 40 um. The derivative differs
 in the figures below, in its outline and its pin places, in its power and
 in its hold buffers. Every figure in this section comes from the
-derivative's whole sign-off run on the working build and from the project's
-own checks on its final netlist (run record "The 16-lane derivative").
+derivative's whole sign-off run and from the project's own checks on its
+final netlist (run record "The 16-lane derivative"), which the release 1.2
+run repeated from an empty build folder with the same figures (run record
+"Release 1.2 sign-off").
 
 =====================================  ======================  ======================
 Figure                                 Block (release 1.1)     Derivative

@@ -5,11 +5,11 @@ Release 1.2 is release 1.1 of the FEC block, unchanged, together with the
 16-lane derivative ``fec16``. The block stays at 12 lanes with ECO 1, and
 its layout and views are those of release 1.1. The derivative is the block
 with 16 lanes and ECO 1's stage gates in an outline of its own, and it
-takes 3,264 cycles a map as measured, within the goal of 3,600. The whole sign-off run of
-the derivative on the working build ended in SIGNOFF PASS (run record "The
-16-lane derivative").
-
-Release run: see run record "Release 1.2 sign-off".
+takes 3,264 cycles a map as measured, within the goal of 3,600. Release
+1.2 was rebuilt from an empty build folder on commit 074aabf with ``make
+signoff``, and the whole sign-off runs of release 1.0.1, ECO 1 and the
+derivative all ended in SIGNOFF PASS with their recorded figures, and every
+own check passed (run record "Release 1.2 sign-off").
 
 The FEC block integration notes, section The 16-lane derivative (fec16),
 tell how to place, connect, time, power and test the derivative.
@@ -67,8 +67,8 @@ ports in ``func`` (worst setup 114.7 ps, worst hold 39.2 ps) and 226 in
 Figures against the targets
 ---------------------------
 
-The derivative's figures come from its whole sign-off run on the working
-build, or from the project's own checks on its final netlist where the row
+The derivative's figures come from its whole sign-off run, repeated in the
+release run, or from the project's own checks on its final netlist where the row
 says so (run record "The 16-lane derivative"). Release 1.1's come from its
 release run (run record "Release 1.1 sign-off"). Power is that of the
 standard cells at TT.

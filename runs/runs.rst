@@ -33,6 +33,9 @@ No.  Record                             Commit     Stage reached   WNS      TNS 
 20   014-fec16 (first route)            e8b9231    final, 2        +22.0    0        +6.1      0         2        n/a       n/a
                                                    router markers
 21   014-fec16 (--record)               821d933    SIGNOFF PASS    +26.9    0        +4.0      0         0        11,156    981
+22   015-release-1.2, release 1.0.1     074aabf    SIGNOFF PASS    +29.3    0        +3.7      0         0        10,461    746
+23   015-release-1.2, ECO 1             074aabf    SIGNOFF PASS    +29.4    0        +3.7      0         0        10,473    814
+24   015-release-1.2, fec16             074aabf    SIGNOFF PASS    +26.9    0        +4.0      0         0        11,156    981
 ===  =================================  =========  ==============  =======  =======  ========  ========  =======  ========  ============
 
 Run 6's slack and hold are the flow's own figures, since its sign-off run
@@ -54,4 +57,5 @@ and 17) every sign-off check and own check passed but the ECO's own
 equivalence job, which ended inconclusive on the renamed divider registers.
 The second (runs 18 and 19), with that job fixed, is release 1.1. Runs 20 and 21 are the 16-lane derivative ``fec16``. Run
 20's slack and hold are the flow's own figures, since it stopped at the
-router's two markers and was not signed off.
+router's two markers and was not signed off. Runs 22 to 24 are release 1.2, rebuilt from an empty
+build folder with ``make signoff``.

@@ -9,7 +9,9 @@ shot's coarse cell. Corrected shots and status packets leave on a 64-bit
 stream to the shot shaper. The block is hardened as one flat ASAP7 block at
 1.0625 GHz (941 ps), with 12 multiply-accumulate lanes, about 50,000 cells
 and eight SRAM macros, in an L-shaped outline whose upper-right notch holds
-the short-range correction block.
+the short-range correction block. Its derivative `fec16` is the same block
+at 16 lanes in an outline of its own, which meets one map every 3,600
+cycles as measured.
 
 ![Routed block](doc/layout.png)
 
@@ -17,6 +19,74 @@ The picture shows the routed block of release 1.1 (made by `make doc/layout.png`
 tile-store SRAMs against the top edge, the map SRAMs and the shot-queue
 register file at the inner corner, the row-pass SRAM against the right edge,
 and the notch at the upper right.
+
+![Routed derivative](doc/fec16_layout.png)
+
+The derivative `fec16` (made by `make doc/fec16_layout.png`) has the same
+floorplan in a bounding box of 259.20 x 172.80 um.
+
+## Release 1.2
+
+Release 1.2 is release 1.1, unchanged, together with the derivative
+`fec16`. The derivative is the frozen RTL with ECO 1's patch and a patch
+that sets `LANES` to 16 and names the top `fec16` (`fec16/`), laid out with
+the block's stage scripts and its own level settings
+(`flow/levels/fec16.tcl`), and signed off on its own configuration
+(`signoff/fec16.toml`). Its outline was sized from its own netlist by the
+block's rule and fixed at 259.20 x 172.80 um (44,789.8 um2) in commit
+e1d07dd (`runs/014-fec16.rst`). The helper scripts that name no tool
+moved from `tools/` to `scripts/`, and the layouts of releases 1.0.1 and
+1.1 kept their checksums.
+
+Every figure below comes from the release run of commit 074aabf, rebuilt
+from an empty build folder with `make signoff` in 104.7 minutes, in which
+the three whole sign-off runs, of release 1.0.1, ECO 1 and `fec16`, ended
+in SIGNOFF PASS with every figure matching `runs/signoff.csv`, and every one
+of the project's own checks passed, with ECO 1's partial-load goal listed as
+open in `tb/pending` (`runs/015-release-1.2.rst`). The release notes
+(`doc/release_notes_1.2.rst`) list the derivative's hand-off set, and the
+integration notes (`doc/integration.rst`) say how to use it.
+
+| Target | Limit | Release 1.0.1 | Release 1.1 | fec16 | Source |
+|---|---|---|---|---|---|
+| Setup, func, SS (0.63 V, 100 C), 5% OCV | slack >= 0 | +29.3 ps | +29.4 ps | +26.9 ps | sign-off |
+| Hold, func and shift, FF | slack >= 0 | +3.7 ps | +3.7 ps | +4.0 ps | sign-off |
+| Setup, shift (10 ns), SS | slack >= 0 | +5,570 ps | +5,566 ps | +5,570 ps | sign-off |
+| Port registers from the mean clock arrival | 5% of the period | 16 ps | 20 ps | 14 ps | sign-off |
+| Clock-pin slew at TT | 60 ps | 42 ps | 42 ps | 41 ps | sign-off |
+| Map rate | 3,600 cycles at 16 lanes | 3,277 scaled (4,369 at 12 lanes) | 3,277 scaled | 3,264 at 16 lanes | bench, workload run |
+| Shot rate in a burst | 99 per 100 cycles | 100 | 100 | 100 | bench, burst run |
+| Outline, bounding box | fixed per level | 43,126 um2 | 43,126 um2 | 44,790 um2 | sign-off |
+| Cells after synthesis | | 50,449 | 50,460 | 55,011 | synthesis |
+| SLVT share of cells | 35% | 9.0% | 9.0% | 8.9% | own check |
+| Flops behind clock gates | 90% | 99.8% | 99.8% | 99.8% | own check |
+| Idle power, share of full load (TT) | 15% | 2.3% | 2.3% | 2.2% | own check |
+| Partial-load power, share of full load (TT) | 40% | 35.9% | 33.8% | 27.0% | own check |
+| Partial-load goal of ECO 1 | 33% | | 33.8%, missed | | own check |
+| Full load and idle of ECO 1 | no more than 1.0.1 | | 31.415 and 0.716 mW, met | | own check |
+| Static IR drop per rail | 3% | 1.09% VDD, 0.93% VSS | 1.09% VDD, 0.93% VSS | 1.11% VDD, 0.92% VSS | sign-off |
+| DRC and router markers | 0 | 0 and 0 | 0 and 0 | 0 and 0 | sign-off |
+| Coverage, lines and branches | 90% | 100% and 100% | 100% and 98.2% | 99.8% and 98.0% | sign-off |
+| Mutants caught, all and control logic | 85% and 70% | 100% and 95% | 100% and 95% | 100% and 90% | sign-off |
+| Hold buffers | | 746 | 814 | 981 | own report |
+
+Power at TT for the three workloads, from the own power check with each
+sign-off run's extracted TT parasitics (standard cells, with the clock tree
+and leakage):
+
+| Workload | Release 1.0.1 | Of full load | Release 1.1 | Of full load | fec16 | Of full load |
+|---|---|---|---|---|---|---|
+| Full load (workload run) | 31.42 mW | 100% | 31.42 mW | 100% | 35.40 mW | 100% |
+| Partial load | 11.28 mW | 35.9% | 10.62 mW | 33.8% | 9.56 mW | 27.0% |
+| Idle | 0.716 mW | 2.3% | 0.716 mW | 2.3% | 0.776 mW | 2.2% |
+
+In release 1.1 the dose unit draws 2.85 mW under partial load, against
+3.51 mW before. The clock tree reaches the port registers after a mean of
+296 ps at SS in release 1.1 and 299 ps in the derivative, and the routed
+layouts have 56,009 and 60,820 standard cells without fill, decap and
+taps (sign-off and own reports).
+
+## Release 1.1
 
 ## Release 1.1
 
@@ -30,8 +100,8 @@ to the frozen RTL (`eco/`) and a script on the routed database of release
 (`signoff/fec_eco1.toml`), so that `make` still rebuilds release 1.0.1 as
 it was (`runs/012-eco1-stage-gates.rst`).
 
-Every figure below comes from the release run of commit dd13847, rebuilt
-from an empty build folder with `make signoff`, in which both whole
+Release 1.1 was rebuilt on commit dd13847 from an empty build folder with
+`make signoff`, in which both whole
 sign-off runs, of release 1.0.1 and of ECO 1, ended in SIGNOFF PASS with
 every figure matching `runs/signoff.csv`, and every one of the project's
 own checks passed, with ECO 1's partial-load goal listed as open in
@@ -39,48 +109,30 @@ own checks passed, with ECO 1's partial-load goal listed as open in
 (`doc/release_notes_1.1.rst`) list the hand-off set, and the integration
 notes (`doc/integration.rst`) say what changed for the chip.
 
-| Target | Limit | Release 1.0.1 | Release 1.1 | Source |
-|---|---|---|---|---|
-| Setup, func, SS (0.63 V, 100 C), 5% OCV | slack >= 0 | +29.3 ps | +29.4 ps | sign-off |
-| Hold, func and shift, FF | slack >= 0 | +3.7 ps | +3.7 ps | sign-off |
-| Setup, shift (10 ns), SS | slack >= 0 | +5,570 ps | +5,566 ps | sign-off |
-| Port registers from the mean clock arrival | 5% of the period | 16 ps | 20 ps | sign-off |
-| Clock-pin slew at TT | 60 ps | 42 ps | 42 ps | sign-off |
-| Map rate, scaled to 16 lanes | 3,600 cycles | 3,277 (4,369 at 12 lanes) | 3,277 | bench, workload run |
-| Shot rate in a burst | 99 per 100 cycles | 100 | 100 | bench, burst run |
-| Outline, bounding box | 43,126 um2 | 43,126 um2 | 43,126 um2 | sign-off |
-| SLVT share of cells | 35% | 9.0% | 9.0% | own check |
-| Flops behind clock gates | 90% | 99.8% | 99.8% | own check |
-| Idle power, share of full load (TT) | 15% | 2.3% | 2.3% | own check |
-| Partial-load power, share of full load (TT) | 40% | 35.9% | 33.8% | own check |
-| Partial-load goal of ECO 1 | 33% | | 33.8%, missed | own check |
-| Full load and idle of ECO 1 | no more than 1.0.1 | | 31.415 and 0.716 mW, met | own check |
-| Static IR drop per rail | 3% | 1.09% VDD, 0.93% VSS | 1.09% VDD, 0.93% VSS | sign-off |
-| DRC and router markers | 0 | 0 and 0 | 0 and 0 | sign-off |
-| Coverage, lines and branches | 90% | 100% and 100% | 100% and 98.2% | sign-off |
-| Mutants caught, all and control logic | 85% and 70% | 100% and 100% | 100% and 95% | sign-off |
-
-Power at TT for the three workloads, from the own power check with each
-sign-off run's extracted TT parasitics (standard cells, with the clock tree
-and leakage):
-
-| Workload | Release 1.0.1 | Of full load | Release 1.1 | Of full load |
-|---|---|---|---|---|
-| Full load (workload run) | 31.42 mW | 100% | 31.42 mW | 100% |
-| Partial load | 11.28 mW | 35.9% | 10.62 mW | 33.8% |
-| Idle | 0.716 mW | 2.3% | 0.716 mW | 2.3% |
-
-In release 1.1 the dose unit draws 2.85 mW under partial load, against
-3.51 mW before. The clock tree reaches the port registers after a mean of
-296 ps at SS, and the routed block has 814 hold buffers and 56,009
-standard cells without fill, decap and taps (sign-off and own reports).
-
 ## What is closed and what is open
 
 The RTL is frozen, and so is the outline: a bounding box of 254.34 x
 169.56 um (43,125.9 um2) with a notch of 101.74 x 76.41 um, an L-shaped core
 of 34,441.3 um2 (commit ae08f93). An RTL change now comes as a patch in
-`eco/`, which make applies to a copy.
+`eco/`, which make applies to a copy. The derivative's outline is fixed at
+259.20 x 172.80 um (44,789.8 um2) with a notch of 103.68 x 77.76 um and an
+L-shaped core of 35,799.1 um2 (commit e1d07dd).
+
+Closed in release 1.2:
+
+- The derivative `fec16`: its whole sign-off (SIGNOFF PASS) with 3,264
+  cycles a map at 16 lanes, setup and hold in both modes at SS and FF,
+  and every other check of the block's configuration, and its own checks
+  (scan shift through all 12 chains, four-state run, cell shares, power of
+  the three workloads, floorplan and scan check, hold buffers and clock
+  latency, equivalence of its final netlist with the patched RTL).
+- The derivative's plan was reviewed with only the requirements and the
+  plan, and each of its faults has a fix or a reason and a covering check
+  (design review R19 to R26).
+- The derivative's hand-off views come from its database, with its own L
+  outline in its LEF, and read back with no fault.
+- `tools/` holds only the make includes, the synthesis script, the hooks,
+  the log excerpts and its README.
 
 Closed in release 1.1:
 
@@ -110,9 +162,16 @@ Open:
   `tb/pending` as `eco1_partial_share`, and the limit of 40% holds.
 - The SRAMs have a typical timing view only, so paths through them and their
   power are estimates.
-- At 12 lanes a map takes 4,369 cycles, which meets the goal scaled to 16
-  lanes but not 3,600 cycles in absolute terms. The specification accepts 12
-  to 18 lanes.
+- At 12 lanes the block takes 4,369 cycles a map, which meets the goal
+  scaled to 16 lanes but not 3,600 cycles in absolute terms. The
+  derivative `fec16` meets 3,600 cycles as measured (3,264).
+- In the derivative's sign-off control mutants 102 and 109 survive (90% of
+  control mutants caught, above the 70% bar). 109 changes the restore step
+  of the window's slot rings, whose value we expect is never read at 16
+  lanes, since every batch takes one whole segment slot that is loaded
+  again before its next batch. That is reasoning only, not a proof.
+- Not run on the derivative, as on the block: gate-level simulation with
+  delays, and ATPG.
 - No chip placer has been tried with the OVERLAP outline (`doc/integration.rst`,
   Known limits).
 - `fec_shift.sdc` holds `scan_en` at the scan flops, not at its port, since
@@ -124,11 +183,10 @@ Open:
   alone catches 93.3% of all mutants and 95% of those in control logic in
   release 1.0.1, and 90% and 90% in ECO 1's own draw, still above the bars.
   With both benches, control mutant 102 (a reset value of
-  `u_conv.u_sequencer.centre_tap_q`, which no port shows) survives in ECO
-  1's run. Release 1.0.1's run set it aside, as the command does for a
-  change that shows only when a clock gate's test pin rises, but in the
-  first release run it survived there too, so that analysis does not always
-  finish.
+  `u_conv.u_sequencer.centre_tap_q`, which no port shows) survives at all
+  three levels in the release 1.2 run. The release 1.1 run had set it aside
+  for release 1.0.1, as the command does for a change that shows only when
+  a clock gate's test pin rises, so that analysis does not always finish.
 - In ECO 1, eight branches behind the new gates cannot be reached (the
   registers' own enables are always high when their gate lets a clock
   through), so branch coverage is 98.2%.
@@ -146,22 +204,28 @@ ECO 1's configuration on the patched RTL (lock, design, bench), synthesis and th
 layout flow through detailed placement, the equivalence of the placed
 netlist with the RTL, early sign-off on the placed DEF, the floorplan and
 scan check, and the scan shift and four-state simulations of the placed
-netlist. It takes about 12 minutes on 15 cores.
+netlist. For the derivative `fec16` it runs the function checks of its
+configuration on its patched RTL (lock, design, bench), its synthesis and
+flow through detailed placement, the equivalence of its placed netlist with
+its patched RTL, early sign-off on its placed DEF and its floorplan and scan
+check. It took 13 minutes 42 seconds on 15 cores, run by `.ci/run` with an
+empty HOME on a clean clone of commit c72bc5a.
 
 `make signoff` rebuilds everything from a clean checkout to GDS and the
-hand-off views, release 1.0.1 and then ECO 1 on its routed database, and for
-each runs the whole sign-off and then the project's own checks (scan shift
-and four-state runs on the final netlist, cell shares, power on three
-workloads, the hold-buffer and clock latency reports, for release 1.0.1 the
-floorplan and scan check, and for ECO 1 its power targets against release
-1.0.1 and its equivalence with the patched RTL). Synthesis and each layout stage depend on the content of
+hand-off views, release 1.0.1, then ECO 1 on its routed database, then the
+derivative `fec16`, and for each runs the whole sign-off and then the
+project's own checks (scan shift and four-state runs on the final netlist,
+cell shares, power on three workloads, the hold-buffer and clock latency
+reports, for release 1.0.1 and `fec16` the floorplan and scan check, for
+ECO 1 its power targets against release 1.0.1, and for ECO 1 and `fec16`
+the equivalence of the final netlist with the patched RTL). Synthesis and each layout stage depend on the content of
 their sources, not on their dates, so a new checkout over a kept build
 folder redoes only the stages whose inputs changed. `make help` lists the
 other targets.
 
 The project needs the installed sign-off command `signoff`, which judges
-the design against the limits in `signoff/fec.limits.toml` and
-`signoff/fec_eco1.limits.toml`, and the tools
+the design against the limits in `signoff/fec.limits.toml`,
+`signoff/fec_eco1.limits.toml` and `signoff/fec16.limits.toml`, and the tools
 named in `tools/README.rst`, which also says which tool runs each step.
 OpenROAD, OpenSTA, KLayout and Verilator are used as installed, and the ASAP7
 kit is read where it lies under `$FLOW_HOME/platforms/asap7`.
@@ -172,14 +236,15 @@ kit is read where it lies under `$FLOW_HOME/platforms/asap7`.
 |---|---|
 | `rtl/` | SystemVerilog of the block, one module per file, top `fec` (frozen) |
 | `eco/` | ECO 1's patches to the RTL and the clock gate checks, and its register name map |
+| `fec16/` | The derivative's patches (16 lanes, top `fec16`, its testbench copy) and its design description |
 | `macros/` | Behavioural models of the three SRAM macros |
 | `tb/` | Self-checking testbench, twelve runs, and its clock gate checks |
 | `model/` | Bit-exact reference model and the case generator |
 | `tests/` | Generated cases, unit benches, scan and four-state benches |
 | `constraints/` | SDC of the `func` and `shift` modes |
-| `flow/` | Layout stages, one script each, from floorplan to GDS, and the ECO 1 stage |
-| `scripts/` | Floorplan check, power and cell-share checks, feed points |
+| `flow/` | Layout stages, one script each, from floorplan to GDS, the ECO 1 stage, and each derivative's settings in `flow/levels/` |
+| `scripts/` | Floorplan check, power and cell-share checks, feed points, cell counts, the kit's cell models, the constraint check and the equivalence job's netlist helpers |
 | `signoff/` | Sign-off configuration, the specification's limits |
 | `doc/` | Specification, interface, design review, integration notes |
 | `runs/` | Run table and records of the runs that decided something |
-| `tools/` | Tool-specific scripts and make rules |
+| `tools/` | Make includes, synthesis script, the router's hook procs, log excerpts and the tools README |
