@@ -93,5 +93,6 @@ Not run
 Gate-level simulation with delays and ATPG were not run at any level. The
 SRAMs have typical views only, so every figure through them, and their
 power, is an estimate. CI (``.ci/run`` with an empty HOME) passed on a
-clean clone of commit c72bc5a in 13 minutes 42 seconds, which has the same
-scripts, constraints and sign-off configurations as commit 074aabf.
+clean clone of commit c72bc5a in 13 minutes 42 seconds, and on commit
+705a078, which records this run, in 12 minutes 0 seconds. Both have the
+same scripts, constraints and sign-off configurations as commit 074aabf.

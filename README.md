@@ -208,8 +208,9 @@ netlist. For the derivative `fec16` it runs the function checks of its
 configuration on its patched RTL (lock, design, bench), its synthesis and
 flow through detailed placement, the equivalence of its placed netlist with
 its patched RTL, early sign-off on its placed DEF and its floorplan and scan
-check. It took 13 minutes 42 seconds on 15 cores, run by `.ci/run` with an
-empty HOME on a clean clone of commit c72bc5a.
+check. It took 12 minutes 0 seconds on 15 cores, run by `.ci/run` with an
+empty HOME on a clean clone of commit 705a078 (and 13 minutes 42 seconds on
+commit c72bc5a).
 
 `make signoff` rebuilds everything from a clean checkout to GDS and the
 hand-off views, release 1.0.1, then ECO 1 on its routed database, then the
