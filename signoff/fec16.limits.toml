@@ -79,3 +79,9 @@ max = 3600
 [[goal]]
 figure = "bench_shot_rate_pct"
 min = 99
+
+# outline, fixed once the floorplan was settled: 259.20 x 172.80 um bounding box at 54% utilization
+
+[[goal]]
+figure = "die_area_um2"
+max = 44790
