@@ -192,7 +192,8 @@ Bits         Field     Meaning
 7:0          code      Status code (table below)
 23:8         tile      Tile number, modulo 2^16
 45:24        sum       Kernel code sum S (kernel rejected only, else zero)
-63:46                  Zero
+55:46                  Zero
+63:56        revision  Layout revision: 0, or 1 in ``fec16`` after ECO 2
 ===========  ========  ===================================================
 
 ====  ============================  =================================================
@@ -203,6 +204,14 @@ Code  Status                        Tile field
 3     Density framing error         Tile that closed with the error
 4     Configuration framing error   Tile that the packet would have applied to
 ====  ============================  =================================================
+
+The revision field tells software which metal layout it talks to. The
+block's releases and ``fec16`` send 0, ``fec16`` after ECO 2 sends 1, and
+each later metal-only change raises it. Every status packet shows it. To read it
+without changing the kernel, software can send a configuration packet whose
+kernel sum is over the limit, such as one with every coefficient at
+0xFFFF. The kernel is rejected, the bound kernel stays as it was, and the
+status packet (code 2) carries the revision.
 
 Status packets leave in the order of the records that raised them. Their
 place among the shots depends on timing, because the status FIFO and the

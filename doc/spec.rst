@@ -843,6 +843,172 @@ the plan expected. Full load rose by 13%, and partial load itself fell by
 10%, since the convolver finishes each tile in fewer cycles and its gates
 then stay closed longer. Hold buffers rose by 167, 76 of them at SRAM inputs.
 
+Spare cells and metal-only changes (fec16)
+------------------------------------------
+
+A fault found after the base layers of ``fec16`` are made should be
+mended in metal alone. For that the derivative carries spare cells in its
+base layers: small clusters of unused gates, spread over the whole L, with
+their inputs tied off. A later change connects a spare in metal and leaves
+every device where it is. The block's releases 1.0.1 and 1.1 hold no
+spares and stay as they are. The first metal-only change, ECO 2, puts a
+layout revision code into the status packets.
+
+Spare mix
+~~~~~~~~~
+
+Most fixes that reach a late stage are a missing inversion, a wrong or
+missing term in an enable or a select, a swapped mux input or a wrong
+constant. Each cluster therefore holds the cells below, all in LVT like the
+bulk of the logic, at drive strengths close to those that synthesis uses.
+The kit has no two-input multiplexer, so a mux is an ``AO22x1`` with one of
+the inverters on its select. An AND or OR is a NAND or NOR with an inverter,
+and the buffer re-drives a long new net.
+
+================  =====  ===================================================
+Cell              Count  Typical use
+================  =====  ===================================================
+``INVx2``         2      Inversion, or the select of a mux
+``BUFx4f``        1      Repeater on a long new net
+``NAND2x1``       2      AND term, with an inverter for AND
+``NOR2x1``        2      OR term, with an inverter for OR
+``AOI22x1``       1      Two-term sum of products
+``OAI22x1``       1      Two-term product of sums
+``AO22x1``        1      Two-input mux, with an inverter on the select
+``XOR2x1``        1      Compare or parity bit
+``TIELOx1``       1      Holds every spare input of the cluster at 0
+``TIEHIx1``       1      Free constant 1 for a later change
+================  =====  ===================================================
+
+A cluster has 11 spare gates and two tie cells, 4.70 um of one row.
+There are no spare flops or clock gates. A spare flop needs a clock, and
+connecting one would change the clock tree, which a metal-only change must
+keep, and its hold could then be mended only with other spares. A fix that
+needs a new register therefore still needs new base layers. This is listed
+under `Known limits`_.
+
+Count and spacing
+~~~~~~~~~~~~~~~~~
+
+The spares must be at least 1% of the derivative's standard cells, that is
+about 620 gates at about 61,500 cells after layout. Cluster centres lie on
+an 11 by 7 grid over the bounding box, with pitches of 259.20 / 11 =
+23.56 um and 172.80 / 7 = 24.69 um. The 12 centres in the notch are
+dropped, which leaves 65 clusters, or 715 spare gates and 130 tie cells
+(1.2% of the standard cells). A centre that falls on a macro, its halo or
+a gap between rows moves to the nearest free place in a row.
+
+With every cluster on its grid point, any point of the core lies within
+half a pitch in x and in y of a cluster, so at most 11.8 + 12.3 = 24.1 um
+away in Manhattan distance. Many centres fall on the tile-store SRAMs, the
+row-pass SRAM or their halos. Those clusters move to the nearest free place
+in a row, up to 27 um, and so gather in the tile store's 12 um channels and
+beside the SRAMs, where their pins are. The floorplan check measures the
+distance from points every 5 um along every row to the nearest cluster with
+each function. On the placed derivative the worst is 23.9 um, so the bound
+is 26 um. Over 26 um of M2 and M3 a new net adds about 10 ps at SS.
+
+Ties, isolation and checks
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every input of a cluster's spare gates is on the cluster's own low net,
+driven by its ``TIELOx1``, so no input floats and the outputs sit at fixed
+levels. Outputs connect to nothing, and the ``TIEHIx1`` output is free.
+Spares and their low nets are placed ``FIXED`` and marked dont-touch before
+global placement, so placement works around them and no later stage moves,
+sizes, buffers or removes them. They have no clock or scan pins, so the
+clock tree and the scan chains never see them.
+
+The other checks see them as follows.
+
+================  ============================================================
+Check             What it sees
+================  ============================================================
+Equivalence       Spare outputs drive nothing, so the spares lie outside
+                  every compared cone, in sign-off and in the own check.
+LVS, DRC          They are ordinary cells of the database, in the GDS and in
+                  the netlist.
+Power, IR drop    Their leakage is counted in every workload; they never
+                  switch.
+Floorplan check   Counts the spares, checks each cluster's mix, the spacing
+                  bound, the ties, that no spare is on a scan net, and that
+                  every spare is fixed and dont-touch.
+================  ============================================================
+
+Placement stage
+~~~~~~~~~~~~~~~
+
+A stage of its own, ``spares``, places the clusters after the power grid
+and before the scan swap and global placement. Its cluster is a setting of
+the level in ``flow/levels/fec16.tcl``. The block's settings name no
+cluster, so the block skips the stage and its scripts and layouts do not
+change.
+
+Metal-only change method
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A metal-only change follows these steps.
+
+1. The change is an RTL patch in ``eco/`` on the derivative's patched RTL,
+   with its testbench patch. Synthesis of the patched copy gives the netlist
+   that the change's sign-off compares against.
+2. The new netlist is compared with the derivative's, register by register,
+   and each changed next-state cone is the logic to build.
+3. Only the difference is mapped, onto the spare mix alone: each new gate
+   onto a spare of its function in the nearest cluster, and each new
+   constant onto a cluster's tie cell. A three-input AND, for example,
+   takes both NAND2 and both inverters of one cluster. Gates that the change
+   replaces are disconnected and stay in place.
+4. On the derivative's routed database, the chosen spares' inputs leave
+   their low net and join the new nets, the replaced drivers lose their
+   loads, the wires of every touched net are removed, and the router routes
+   those nets again with incremental global routing and detailed routing.
+   No cell is created, moved, removed or resized, and the fill stays.
+5. Sign-off compares the result with the derivative's final layout. The
+   frozen base layers (the same cells at the same places, fill included),
+   ports, pins, pin order, outline and clock tree, and zero cells added,
+   removed, resized or moved, show that no base-layer shape changed. The
+   nets that were routed again are counted. The change's LEF equals the
+   derivative's.
+
+The base layers are the device layers and M1, which holds the cells'
+pins and the rails. Signal routing starts on M2, so a change adds V1 vias
+at the pins and wires on M2 to M7. The router may move the wires of
+neighbouring nets, which is allowed in a metal-only change, and sign-off
+times the result at SS and FF like any layout.
+
+A fix path pays for the way to the cluster and back, up to two nets of
+about 26 um (20 ps at SS), and one delay of each spare gate. A fix with two
+gates in a row therefore needs about 40 ps of setup slack at SS where it is
+inserted, and a fix on a tighter path must be made further up the cone. A
+hold miss that a change leaves can only be mended with spares, by routing
+the early path through a spare buffer or an inverter pair, which adds about
+15 to 25 ps at FF. Anything larger needs new base layers.
+
+Layout revision code (ECO 2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Bits 63:56 of every status packet carry the layout revision. It is 0 in
+every layout without a metal-only change (the block's releases and
+``fec16``), and 1 after ECO 2. The RTL patch sets bits 63:56 of the
+configuration unit's status word to the constant ``LAYOUT_REVISION``.
+
+The configuration unit's status register holds bits 45:0 only, so the
+constant upper bits first meet a register in the status FIFO. The FIFO
+holds four 64-bit entries, and synthesis keeps the flops of the constant
+bits, each with its own ``TIELOx1`` at its D input. The netlists that
+synthesis makes of the derivative's RTL and of ECO 2's differ in exactly
+the D inputs of the four flops of bit 56. In the
+layout, ECO 2 takes bit 56 of the four entries (``status_fifo_q[56]``,
+``[120]``, ``[184]`` and ``[248]``) off their own tie nets and onto the
+``TIEHIx1`` of the nearest spare cluster. The four old tie cells stay in
+place with their outputs free. Every status packet then leaves with 0x01 in
+bits 63:56, from the first one after reset.
+
+ECO 2's testbench patch checks bits 63:56 of every status packet against
+the revision, and bits 55:0 against the expected packets as before. The
+derivative's testbench keeps expecting zero there.
+
 Floorplan
 ---------
 
@@ -1281,6 +1447,8 @@ Known limits
   through them, and their power, is an estimate.
 * At 12 lanes a map takes 4,369 cycles. That meets the goal scaled to 16
   lanes (3,277 against 3,600) but not 3,600 cycles in absolute terms.
+* The derivative's spares hold no flops or clock gates, so a metal-only
+  change cannot add a register. Such a fix needs new base layers.
 * In the derivative's sign-off, control mutant 109 survives. It changes
   the restore step of the window's slot rings. At 16 lanes every batch
   takes exactly one segment slot, which is loaded again in full before its
