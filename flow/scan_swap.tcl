@@ -2,7 +2,12 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 
-read_stage pdn
+# A level with spare cells starts from the stage that placed them.
+if {[llength $spare_cluster] > 0} {
+  read_stage spares
+} else {
+  read_stage pdn
+}
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -69,9 +74,10 @@ foreach inst [$block getInsts] {
 puts "connected the test enable of $opened clock gates to scan_en"
 
 # Ties left without a load
+# Spare ties are dont_touch and stay, though the TIEHI drives nothing.
 set unused_ties 0
 foreach inst [$block getInsts] {
-  if {![string match TIE* [[$inst getMaster] getName]] || $inst eq $tie} {
+  if {![string match TIE* [[$inst getMaster] getName]] || $inst eq $tie || [$inst isDoNotTouch]} {
     continue
   }
   set loaded 0

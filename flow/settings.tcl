@@ -85,21 +85,58 @@ proc protect_scan_enable {} {
   return [llength $buffers]
 }
 
-set stages_before_stitch {floorplan macros pins pdn scan_swap place_global}
+# Repairs and tie fan-out fixes leave the spare cells and their tie nets
+# alone. A level without spares has nothing to protect.
+proc protect_spares {} {
+  global spare_cluster
+  if {[llength $spare_cluster] == 0} {
+    return 0
+  }
+  set cells [get_cells -quiet spare_*]
+  if {[llength $cells] == 0} {
+    error "no spare cells to protect"
+  }
+  set_dont_touch $cells
+  set_dont_touch [get_nets spare_*_low]
+  return [llength $cells]
+}
+
+set stages_before_stitch {floorplan macros pins pdn spares scan_swap place_global}
+set stages_before_spares {floorplan macros pins pdn}
 
 proc read_stage {name} {
-  global build_dir stages_before_stitch
+  global build_dir stages_before_stitch stages_before_spares
   read_libraries
   read_db $build_dir/$name.odb
   if {$name ni $stages_before_stitch} {
     protect_scan_enable
   }
+  if {$name ni $stages_before_spares} {
+    protect_spares
+  }
 }
 
+# A DEF can't hold dont_touch, so a level with spares lists the flags of
+# its spare cells and tie nets beside each stage's DEF for the checks.
 proc write_stage {name} {
-  global build_dir
+  global build_dir spare_cluster stages_before_spares
   write_db $build_dir/$name.odb
   write_def $build_dir/$name.def
+  if {[llength $spare_cluster] > 0 && $name ni $stages_before_spares} {
+    set handle [open $build_dir/$name.spares w]
+    puts $handle "# dont_touch of the spare cells and tie nets, written with $name.def by write_stage"
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[string match spare_* [$inst getName]]} {
+        puts $handle "cell [$inst getName] [$inst isDoNotTouch]"
+      }
+    }
+    foreach net [[ord::get_db_block] getNets] {
+      if {[string match spare_*_low [$net getName]]} {
+        puts $handle "net [$net getName] [$net isDoNotTouch]"
+      }
+    }
+    close $handle
+  }
 }
 
 # Outline
@@ -133,6 +170,16 @@ set bottom_routing_layer M2
 set top_routing_layer M7
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
+
+# Spare cells
+# Clusters of spare gates on a grid, for fixes in metal alone. The block has
+# none; a level that keeps them names each function's master and count, the
+# ties, the grid of cluster centres and the reach that every row point must
+# have to each function.
+set spare_cluster {}
+set spare_ties {}
+set spare_grid {}
+set spare_reach {}
 
 # Scan
 set scan_chain_count 12
@@ -254,11 +301,14 @@ proc define_scenes {} {
 }
 
 proc read_scene_stage {name} {
-  global build_dir stages_before_stitch
+  global build_dir stages_before_stitch stages_before_spares
   read_scene_libraries
   read_db $build_dir/$name.odb
   if {$name ni $stages_before_stitch} {
     protect_scan_enable
+  }
+  if {$name ni $stages_before_spares} {
+    protect_spares
   }
 }
 

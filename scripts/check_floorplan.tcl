@@ -41,9 +41,20 @@ proc microns {value} {
   return [expr {double($value) / $dbu}]
 }
 
+# After a metal-only change only the spare checks run: the other targets
+# are those of the placed layout. SPARES_USED names the spares that the
+# change connected.
+set spares_only [expr {[info exists ::env(SPARES_ONLY)] && $::env(SPARES_ONLY)}]
+set spares_used {}
+if {[info exists ::env(SPARES_USED)]} {
+  set spares_used $::env(SPARES_USED)
+}
+
 proc verdict {name passed detail} {
-  global failures
-  if {$passed} {
+  global failures spares_only
+  if {$spares_only && ![string match spare_* $name]} {
+    puts [format "skip  %-22s not judged after a metal-only change" $name]
+  } elseif {$passed} {
     puts [format "pass  %-22s %s" $name $detail]
   } else {
     puts [format "FAIL  %-22s %s" $name $detail]
@@ -432,7 +443,7 @@ while {[llength $pending] > 0} {
       set pin [[$iterm getMTerm] getName]
       if {$pin eq "SE"} {
         incr reached
-      } elseif {[regexp {^BUF} [[$inst getMaster] getName]]} {
+      } elseif {[regexp {^BUF} [[$inst getMaster] getName]] && [[$inst findITerm Y] getNet] ne "NULL"} {
         incr tree_buffers
         lappend next [list [[$inst findITerm Y] getNet] [expr {$level + 1}]]
       } elseif {[llength $enable_faults] < 5} {
@@ -460,6 +471,337 @@ foreach inst $cells {
   }
 }
 verdict scan_flops [expr {$plain_flops == 0}] "$plain_flops flops without scan"
+
+# Spare cells
+# A level with spares must keep one full cluster at each grid point inside
+# the L, at least 1 % spare gates over the standard cells, every row point
+# within reach of each function, and every spare tied low, unused, off the
+# scan nets, fixed and dont_touch.
+proc inside_polygon {x y polygon} {
+  set inside 0
+  foreach point $polygon next [concat [lrange $polygon 1 end] [lrange $polygon 0 0]] {
+    lassign $point x0 y0
+    lassign $next x1 y1
+    if {($y0 > $y) != ($y1 > $y) && $x < $x0 + double($x1 - $x0) * ($y - $y0) / ($y1 - $y0)} {
+      set inside [expr {!$inside}]
+    }
+  }
+  return $inside
+}
+
+# Worst distance from the sample points to the nearest cluster of each set;
+# returns {distance x y} for each set.
+proc worst_reach {samples sets} {
+  set worst {}
+  foreach members $sets {
+    lappend worst {0 0 0}
+  }
+  foreach {x y} $samples {
+    set index 0
+    foreach members $sets {
+      set best ""
+      foreach {cluster_x cluster_y} $members {
+        set distance [expr {abs($cluster_x - $x) + abs($cluster_y - $y)}]
+        if {$best eq "" || $distance < $best} {
+          set best $distance
+        }
+      }
+      if {$best eq ""} {
+        set best Inf
+      }
+      if {$best > [lindex $worst $index 0]} {
+        lset worst $index [list $best $x $y]
+      }
+      incr index
+    }
+  }
+  return $worst
+}
+
+if {[llength $spare_cluster] > 0} {
+  set gate_counts [dict create]
+  set spare_masters [dict create]
+  foreach {function master count} $spare_cluster {
+    dict set gate_counts $function $count
+    dict set spare_masters $function $master
+  }
+  foreach {function master} $spare_ties {
+    dict set spare_masters $function $master
+  }
+
+  set clusters [dict create]
+  set standard_cells 0
+  set misnamed {}
+  foreach inst $cells {
+    set name [$inst getName]
+    set master_name [[$inst getMaster] getName]
+    if {[regexp {^spare_(\d+)_([a-z0-9]+)(_\d+)?$} $name -> number function]} {
+      dict lappend clusters $number [list $function $inst]
+    } elseif {[string match spare_* $name]} {
+      lappend misnamed $name
+    } elseif {![regexp {^(TAPCELL|FILLER|DECAP)} $master_name]} {
+      incr standard_cells
+    }
+  }
+
+  # Count
+  set gate_total 0
+  dict for {number members} $clusters {
+    foreach member $members {
+      if {[dict exists $gate_counts [lindex $member 0]]} {
+        incr gate_total
+      }
+    }
+  }
+  set share [expr {$standard_cells ? 100.0 * $gate_total / $standard_cells : 0.0}]
+  verdict spare_count [expr {$standard_cells > 0 && 100 * $gate_total >= $standard_cells}] \
+    [format "%d spare gates, %.2f %% of %d standard cells (at least 1 %%)" $gate_total $share $standard_cells]
+
+  # Mix
+  # One cluster for each grid centre inside the L, each with the full mix.
+  lassign $spare_grid columns grid_rows
+  set expected 0
+  for {set grid_row 0} {$grid_row < $grid_rows} {incr grid_row} {
+    for {set column 0} {$column < $columns} {incr column} {
+      set x [expr {[$die xMin] + ($column + 0.5) * [$die dx] / double($columns)}]
+      set y [expr {[$die yMin] + ($grid_row + 0.5) * [$die dy] / double($grid_rows)}]
+      incr expected [inside_polygon $x $y $points]
+    }
+  }
+  set mix_faults $misnamed
+  dict for {number members} $clusters {
+    set found [dict create]
+    foreach member $members {
+      lassign $member function inst
+      dict incr found $function
+      if {![dict exists $spare_masters $function] || [[$inst getMaster] getName] ne [dict get $spare_masters $function]} {
+        lappend mix_faults "[$inst getName] is a [[$inst getMaster] getName]"
+      }
+    }
+    dict for {function master} $spare_masters {
+      set want [expr {[dict exists $gate_counts $function] ? [dict get $gate_counts $function] : 1}]
+      set have [expr {[dict exists $found $function] ? [dict get $found $function] : 0}]
+      if {$have != $want} {
+        lappend mix_faults "cluster $number has $have $function"
+      }
+    }
+  }
+  if {[dict size $clusters] != $expected} {
+    lappend mix_faults "[dict size $clusters] clusters for $expected grid points"
+  }
+  set mix [join [lmap {function master count} $spare_cluster {string cat "$function x$count"}] {, }]
+  verdict spare_mix [expr {[llength $mix_faults] == 0}] [expr {[llength $mix_faults] ?
+    [join [lrange $mix_faults 0 4] {; }] : "[dict size $clusters] clusters for $expected grid points, each with $mix and both ties"}]
+
+  # Reach
+  # Points every 5 um along every row, to the centre of the nearest cluster
+  # that holds the function, Manhattan.
+  set samples {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    for {set x [$box xMin]} {$x < [$box xMax]} {incr x 5000} {
+      lappend samples $x $y
+    }
+    lappend samples [$box xMax] $y
+  }
+  set holders [dict create]
+  dict for {number members} $clusters {
+    set x0 ""
+    foreach member $members {
+      set box [[lindex $member 1] getBBox]
+      if {$x0 eq ""} {
+        lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+      }
+      set x0 [expr {min($x0, [$box xMin])}]
+      set y0 [expr {min($y0, [$box yMin])}]
+      set x1 [expr {max($x1, [$box xMax])}]
+      set y1 [expr {max($y1, [$box yMax])}]
+    }
+    foreach function [lsort -unique [lmap member $members {lindex $member 0}]] {
+      dict lappend holders $function [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]
+    }
+  }
+
+  # Functions held by the same clusters are measured once.
+  set sets [dict create]
+  dict for {function count} $gate_counts {
+    set members [expr {[dict exists $holders $function] ? [dict get $holders $function] : {}}]
+    dict lappend sets $members $function
+  }
+  set reach_lines {}
+  set worst_all 0
+  set worst_where ""
+  foreach members [dict keys $sets] result [worst_reach $samples [dict keys $sets]] {
+    lassign $result distance x y
+    set distance [expr {$distance eq "Inf" ? 1e9 : [microns $distance]}]
+    foreach function [dict get $sets $members] {
+      lappend reach_lines [format "%s %.1f" $function $distance]
+    }
+    if {$distance > $worst_all} {
+      set worst_all $distance
+      set worst_where [format "%s at (%.1f, %.1f)" [join [dict get $sets $members] /] [microns $x] [microns $y]]
+    }
+  }
+  verdict spare_reach [expr {[llength $samples] > 0 && $worst_all <= $spare_reach}] \
+    [format "worst %.1f um for %s over %d row points, bound %.1f um" $worst_all $worst_where \
+      [expr {[llength $samples] / 2}] $spare_reach]
+  puts "      worst per function (um): [join $reach_lines {, }]"
+
+  # Ties
+  set tie_faults {}
+  set used_lines {}
+  foreach name $spares_used {
+    if {![string match spare_* $name] || [$block findInst $name] eq "NULL"} {
+      lappend tie_faults "$name is no spare of this layout"
+    }
+  }
+  dict for {number members} $clusters {
+    set low ""
+    foreach member $members {
+      lassign $member function inst
+      if {$function eq "tielo"} {
+        set low [[$inst findITerm L] getNet]
+      }
+    }
+    if {$low eq "" || $low eq "NULL" || [$low getName] ne "spare_${number}_low"} {
+      lappend tie_faults "cluster $number has no TIELO on spare_${number}_low"
+      continue
+    }
+    set on_low 0
+    foreach member $members {
+      lassign $member function inst
+      if {[$inst getName] in $spares_used} {
+        lappend used_lines "[$inst getName]: [join [lmap iterm [$inst getITerms] {
+          expr {[$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] ni {POWER GROUND} ?
+            "[[$iterm getMTerm] getName] [[$iterm getNet] getName]" : [continue]}}] {, }]"
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+          continue
+        }
+        set net [$iterm getNet]
+        set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+        if {$function eq "tiehi" || ($function ne "tielo" && [$iterm isOutputSignal])} {
+          if {$net ne "NULL"} {
+            lappend tie_faults "$pin drives [$net getName]"
+          }
+        } elseif {$net ne $low} {
+          lappend tie_faults "$pin is not on [$low getName]"
+        } else {
+          incr on_low
+        }
+      }
+    }
+    set used_on_low 0
+    foreach iterm [$low getITerms] {
+      if {[[$iterm getInst] getName] in $spares_used} {
+        incr used_on_low
+      }
+    }
+    if {[llength [$low getITerms]] != $on_low + $used_on_low || [llength [$low getBTerms]] > 0} {
+      lappend tie_faults "[$low getName] reaches [expr {[llength [$low getITerms]] - $on_low}] pins outside its cluster"
+    }
+  }
+  verdict spare_ties [expr {[llength $tie_faults] == 0 && [dict size $clusters] > 0}] [expr {[llength $tie_faults] ?
+    [join [lrange $tie_faults 0 4] {; }] : [expr {[llength $spares_used] ?
+    "every unused gate input on its cluster's TIELO, every unused output free, [llength $spares_used] used by the change" :
+    "every gate input on its cluster's TIELO, every gate output and TIEHI free"}]}]
+  foreach line $used_lines {
+    puts "      used $line"
+  }
+
+  # Scan exclusion
+  # The scan nets are those on scan inputs and test enables, on the scan
+  # ports, and the scan_en buffer tree.
+  set scan_nets [dict create]
+  foreach inst $cells {
+    foreach pin {SI SE} {
+      set iterm [$inst findITerm $pin]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        dict set scan_nets [[$iterm getNet] getName] 1
+      }
+    }
+  }
+  set pending {}
+  foreach bterm [$block getBTerms] {
+    if {[regexp {^scan_} [$bterm getName]] && [$bterm getNet] ne "NULL"} {
+      dict set scan_nets [[$bterm getNet] getName] 1
+      if {[$bterm getName] eq "scan_en"} {
+        lappend pending [$bterm getNet]
+      }
+    }
+  }
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^BUF} [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL" && ![dict exists $scan_nets [$output getName]]} {
+          dict set scan_nets [$output getName] 1
+          lappend pending $output
+        }
+      }
+    }
+  }
+  set scan_faults {}
+  dict for {number members} $clusters {
+    foreach member $members {
+      set inst [lindex $member 1]
+      set master [$inst getMaster]
+      if {[regexp {^(DFF|SDF|ICG|DHL|DLL)} [$master getName]] || [$master findMTerm CLK] ne "NULL"} {
+        lappend scan_faults "[$inst getName] is a [$master getName]"
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [dict exists $scan_nets [$net getName]]} {
+          lappend scan_faults "[$inst getName] is on [$net getName]"
+        }
+      }
+    }
+  }
+  verdict spare_scan [expr {[llength $scan_faults] == 0 && [dict size $scan_nets] > 0}] [expr {[llength $scan_faults] ?
+    [join [lrange $scan_faults 0 4] {; }] : "no spare is a flop or on any of [dict size $scan_nets] scan nets"}]
+
+  # Placement
+  # dont_touch comes from the list that the flow writes beside each DEF.
+  set flag_file [file rootname $def_file].spares
+  set flags [dict create]
+  set place_faults {}
+  if {[file readable $flag_file]} {
+    set handle [open $flag_file]
+    while {[gets $handle line] >= 0} {
+      if {[regexp {^(cell|net) (\S+) (\d)$} $line -> kind name flag]} {
+        dict set flags "$kind $name" $flag
+      }
+    }
+    close $handle
+  } else {
+    lappend place_faults "no dont_touch list $flag_file"
+  }
+  set fixed 0
+  dict for {number members} $clusters {
+    foreach member $members {
+      set inst [lindex $member 1]
+      if {![$inst isFixed]} {
+        lappend place_faults "[$inst getName] is [$inst getPlacementStatus]"
+      } else {
+        incr fixed
+      }
+      if {![dict exists $flags "cell [$inst getName]"] || ![dict get $flags "cell [$inst getName]"]} {
+        lappend place_faults "[$inst getName] is not dont_touch"
+      }
+    }
+    if {![dict exists $flags "net spare_${number}_low"] || ![dict get $flags "net spare_${number}_low"]} {
+      lappend place_faults "spare_${number}_low is not dont_touch"
+    }
+  }
+  verdict spare_placement [expr {[llength $place_faults] == 0 && $fixed > 0}] [expr {[llength $place_faults] ?
+    [join [lrange $place_faults 0 4] {; }] : "$fixed spare cells fixed, cells and tie nets dont_touch"}]
+}
 
 # Flow settings
 set settings_ok [expr {$macro_halo >= $halo_target && $tile_channel >= $tile_channel_target &&
