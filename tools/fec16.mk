@@ -34,7 +34,8 @@ $(F16_NETLIST): $(F16_SRC)/patched $(call content,tools/synth.tcl scripts/cell_c
 	grep -E '^(Warning|Note: \[(SEQ-011|FLOW-04[0-6])\])' $(@D)/synth.log || true
 	$(PYTHON) scripts/cell_counts.py $@ | tee $(@D)/counts.txt
 
-# Layout stages: the block's scripts, each on the previous stage's database
+# Layout stages: the block's scripts, each on the previous stage's database,
+# and the spare cells between the power grid and the scan swap
 define f16_stage
 	@mkdir -p $(F16_LOGS)
 	LEVEL=fec16 laypnr -exit flow/$(1).tcl > $(F16_LOGS)/$(1).log 2>&1 || { tail -n 30 $(F16_LOGS)/$(1).log; exit 1; }
@@ -51,7 +52,8 @@ $(eval $(call f16_rule,floorplan,floorplan,$(call content,$(F16_NETLIST))))
 $(eval $(call f16_rule,macros,macros,$(F16_LAYOUT)/floorplan.odb))
 $(eval $(call f16_rule,pins,pins,$(F16_LAYOUT)/macros.odb))
 $(eval $(call f16_rule,pdn,pdn,$(F16_LAYOUT)/pins.odb))
-$(eval $(call f16_rule,scan_swap,scan_swap,$(F16_LAYOUT)/pdn.odb))
+$(eval $(call f16_rule,spares,spares,$(F16_LAYOUT)/pdn.odb))
+$(eval $(call f16_rule,scan_swap,scan_swap,$(F16_LAYOUT)/spares.odb))
 $(eval $(call f16_rule,place_global,place_global,$(F16_LAYOUT)/scan_swap.odb))
 $(eval $(call f16_rule,scan_stitch,scan_stitch,$(F16_LAYOUT)/place_global.odb))
 $(eval $(call f16_rule,place_detail,place_detail,$(F16_LAYOUT)/scan_stitch.odb))
