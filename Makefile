@@ -16,6 +16,7 @@ include tools/power.mk
 include tools/views.mk
 include tools/eco.mk
 include tools/fec16.mk
+include tools/fec16_eco2.mk
 
 .PHONY: help ci cases model-test conv-test dose-test bench function eco-function early signoff own-checks
 
@@ -73,18 +74,22 @@ f16-function: f16-src
 f16-early: $(F16_LAYOUT)/place_detail.def
 	$(SIGNOFF) run signoff/fec16.toml --early $< -j $(SIGNOFF_JOBS) --out build/signoff/fec16_early
 
+# Function checks of ECO 2's configuration on its patched RTL
+e2-function: e2-src
+	$(SIGNOFF) run signoff/fec16_eco2.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/fec16_eco2_function
+
 f16-check-floorplan: $(F16_LAYOUT)/place_detail.odb
 	LEVEL=fec16 $(OPENROAD) -exit scripts/check_floorplan.tcl
 
 ci: model-test conv-test dose-test function eco-function place eq-place early check_floorplan scan-test xprop-test \
-  f16-function f16-place f16-eq-place f16-early f16-check-floorplan
+  f16-function f16-place f16-eq-place f16-early f16-check-floorplan e2-function e2-place e2-eq-place
 
 # Whole sign-off and the project's own checks on the final layout
 # Every check runs, and the target fails at the end if any of them failed.
 FINAL_NETLIST := $(LAYOUT_DIR)/final.v
 SIGNOFF_OUT := build/signoff/fec
 
-signoff: final views eco-final eco-views f16-final f16-views
+signoff: final views eco-final eco-views f16-final f16-views e2-final e2-views
 	status=0; \
 	$(SIGNOFF) run signoff/fec.toml -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
@@ -92,6 +97,8 @@ signoff: final views eco-final eco-views f16-final f16-views
 	$(MAKE) --no-print-directory eco-own-checks || status=1; \
 	$(SIGNOFF) run signoff/fec16.toml -j 8 $(SIGNOFF_FLAGS) --out $(F16_SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory f16-own-checks || status=1; \
+	$(SIGNOFF) run signoff/fec16_eco2.toml -j 8 $(SIGNOFF_FLAGS) --out $(E2_SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory e2-own-checks || status=1; \
 	exit $$status
 
 own-checks: final
@@ -193,3 +200,48 @@ f16-layout-reports: f16-final
 doc/fec16_layout.png: flow/picture.tcl $(F16_LAYOUT)/final.def
 	LEVEL=fec16 STAGE=final IMAGE=$@ WIDTH=720 QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/picture.tcl \
 	  > $(F16_LOGS)/readme_picture.log 2>&1 || { tail -n 30 $(F16_LOGS)/readme_picture.log; exit 1; }
+
+# ECO 2's own checks: those of the derivative on the ECO's layout, power of
+# the three workloads no higher than the derivative's, and the equivalence of
+# its final netlist with the patched RTL
+E2_FINAL_NETLIST := $(E2_LAYOUT)/final.v
+E2_POWER_DIR := $(E2)/power
+
+e2-own-checks: e2-final
+	status=0; \
+	$(MAKE) --no-print-directory scan-test GATE_NETLIST=$(E2_FINAL_NETLIST) GATE_TOP=fec16 SCAN_DIR=build/verif/scan_fec16_eco2 || status=1; \
+	$(MAKE) --no-print-directory xprop-test GATE_NETLIST=$(E2_FINAL_NETLIST) GATE_TOP=fec16 XPROP_DIR=build/verif/xprop_fec16_eco2 || status=1; \
+	$(MAKE) --no-print-directory cell-shares NETLIST=$(E2_FINAL_NETLIST) || status=1; \
+	$(MAKE) --no-print-directory power NETLIST=$(E2_FINAL_NETLIST) SPEF=$(wildcard $(E2_SIGNOFF_OUT)/parasitics/TT.spef) \
+	  POWER_DIR=$(E2_POWER_DIR) POWER_TOP=fec16 POWER_BENCH_LIST=$(E2)/bench.f || status=1; \
+	$(MAKE) --no-print-directory e2-power-check || status=1; \
+	$(MAKE) --no-print-directory e2-check-spares || status=1; \
+	$(MAKE) --no-print-directory e2-layout-reports || status=1; \
+	$(MAKE) --no-print-directory e2-eq-final || status=1; \
+	exit $$status
+
+.PHONY: e2-function e2-own-checks e2-signoff e2-power-check e2-check-spares e2-layout-reports
+e2-signoff: e2-final e2-views
+	status=0; \
+	$(SIGNOFF) run signoff/fec16_eco2.toml -j 8 $(SIGNOFF_FLAGS) --out $(E2_SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory e2-own-checks || status=1; \
+	exit $$status
+
+e2-power-check:
+	$(PYTHON) scripts/eco_power_check.py $(F16)/power/final/power.txt $(E2_POWER_DIR)/final/power.txt \
+	  > $(E2_POWER_DIR)/eco_power_check.txt; status=$$?; cat $(E2_POWER_DIR)/eco_power_check.txt; exit $$status
+
+# The spares after the change: every one still in place, and those that
+# the change used listed
+e2-check-spares: e2-final
+	LEVEL=fec16 DEF=$(E2_LAYOUT)/final.def SPARES_ONLY=1 SPARES_USED="$$(cat $(E2_LAYOUT)/reports/eco2_spares_used.txt)" \
+	  $(OPENROAD) -exit scripts/check_floorplan.tcl
+
+e2-layout-reports: e2-final
+	@mkdir -p $(E2_LAYOUT)/reports
+	$(PYTHON) scripts/hold_buffers.py $(E2_FINAL_NETLIST) | tee $(E2_LAYOUT)/reports/hold_buffers.txt
+	test -r $(E2_SIGNOFF_OUT)/parasitics/SS.spef || { echo "e2-layout-reports: no SS parasitics from sign-off"; exit 1; }
+	LEVEL=fec16 DEF=$(E2_LAYOUT)/final.def SPEF=$(E2_SIGNOFF_OUT)/parasitics/SS.spef \
+	  OUTPUT=$(E2_LAYOUT)/reports/clock_latency.txt $(OPENROAD) -no_init -exit scripts/clock_latency.tcl \
+	  > $(E2_LOGS)/clock_latency.log 2>&1 || { tail -n 20 $(E2_LOGS)/clock_latency.log; exit 1; }
+	head -n 12 $(E2_LAYOUT)/reports/clock_latency.txt

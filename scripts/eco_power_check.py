@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""ECO 1's own power targets, from the power tables of the release and of the ECO."""
+"""An ECO's own power targets, from the power tables of the release and of the ECO."""
 
 import argparse
 import re
@@ -48,7 +48,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("release", help="power table of the release")
     parser.add_argument("eco", help="power table of the ECO")
-    parser.add_argument("--partial-goal", type=float, required=True, help="largest partial-load share of full load, %%")
+    parser.add_argument("--partial-goal", type=float,
+                        help="largest partial-load share of full load, %%; without it partial load may be no higher")
     parser.add_argument("--pending", help="list of open items, whose rows start with their key")
     parser.add_argument("--key", default="eco1_partial_share", help="key of the partial-load goal in that list")
     arguments = parser.parse_args()
@@ -66,6 +67,17 @@ def main():
         print(f"{run:<10}{before[run]:>10.3f}{after[run]:>10.3f}{after[run] - before[run]:>+10.3f}")
 
     failures = []
+    if arguments.partial_goal is None:
+        for run in RUNS:
+            verdict = "met" if after[run] <= before[run] else "missed"
+            print(f"{run}: {after[run]:.3f} mW against the release's {before[run]:.3f} mW, no higher, {verdict}")
+            if verdict == "missed":
+                failures.append(run)
+        if failures:
+            sys.exit(f"eco_power_check: FAIL, missed {', '.join(failures)}")
+        print("eco_power_check: PASS, every target met")
+        return
+
     share_before = 100.0 * before["partial"] / before["workload"]
     share_after = 100.0 * after["partial"] / after["workload"]
     verdict = "met" if share_after <= arguments.partial_goal else "missed"
