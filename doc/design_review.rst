@@ -14,7 +14,10 @@ dose unit), which the reviewer worked through with only the requirements
 and that plan. R19 to R26 come from the review of the plan for the
 16-lane derivative ``fec16`` (FEC block specification, The 16-lane
 derivative), worked through in the same way with only the requirements and
-that plan.
+that plan. R27 to R35 come from the review of the plan for the derivative's
+spare cells and ECO 2 (FEC block specification, Spare cells and metal-only
+changes), worked through with only the requirements, the plan and the
+interface.
 
 .. list-table::
    :header-rows: 1
@@ -311,4 +314,92 @@ that plan.
      - None
      - Not a fault of the plan. The excerpt given to the review ended at
        the heading of the specification's next section.
+     - None needed
+   * - R27
+     - The configuration unit has a status register stage. If synthesis
+       keeps its constant bit 56, moving only the four FIFO flops leaves
+       that flop at 0 and equivalence fails. If synthesis removes constant
+       flops, bit 56 exists only as a gate term in the egress merge and no
+       tie swap can change it.
+     - High
+     - Not a fault of the design. The configuration unit's status register
+       holds bits 45:0 only, so the constant bits first meet a register in
+       the FIFO, whose constant flops synthesis keeps, each with its own
+       tie cell. The netlists of the derivative's and ECO 2's RTL differ in
+       exactly the four D inputs of bit 56, which the plan now says.
+     - Synthesis of both RTLs, ECO 2's equivalence check and sign-off's
+       equiv and rtl checks (run record "ECO 2")
+   * - R28
+     - The 30 um spacing bound is asserted, not derived. At least 20 of
+       the 65 grid centres fall on a tile-store or row-pass SRAM or its
+       halo, and the clusters that move may leave a fix at the tile
+       store's top pins 42 um from the nearest cluster.
+     - Moderate
+     - The stage moves each such cluster to the nearest free place in a
+       row (31 moved by more than 3 um, at most 27 um). The floorplan check
+       measures every row point, every 5 um, to the nearest cluster of each
+       function. The worst is 23.9 um, and the bound is now 26 um.
+     - Floorplan check, spare_reach, on the placed derivative and on ECO
+       2's layout (run record "Spare cells in the derivative")
+   * - R29
+     - The router may move neighbouring wires, clock nets included, with
+       FF hold slack at +4.0 ps, and the mix has no delay cell to mend a
+       hold miss.
+     - Moderate
+     - ECO 2 routes its one new net. The plan gives the only hold mend
+       with spares, a spare buffer or inverter pair in the early path
+       (about 15 to 25 ps at FF), and says that more needs new base
+       layers. Sign-off times the result at SS and FF.
+     - Sign-off of ECO 2, slack at both corners, and the stage's own
+       timing before and after the change (run record "ECO 2")
+   * - R30
+     - Mapping whole changed cones fails. Synthesis re-maps far from the
+       change and uses cells that no spare has, such as ``AND3`` or
+       ``OA21``, and a fix path may need more slack than a path has.
+     - Moderate
+     - The plan maps only the difference onto the spare mix and gives an
+       example (a three-input AND takes both NAND2 and both inverters). A
+       fix of two gates in a row needs about 40 ps of setup slack at SS.
+     - Plan only. ECO 2 needs no gate, so no run covers a gate mapping.
+   * - R31
+     - The interface still says bits 63:46 are zero, a block sends no
+       status until a packet arrives, and the views of ``fec16`` and ECO 2
+       look alike.
+     - Moderate
+     - The interface defines bits 63:56 as the revision and 55:46 as zero,
+       and gives a way to read it without changing the kernel: a
+       configuration packet whose kernel sum is over the limit. The
+       integration notes give the revision of each hand-off set.
+     - ECO 2's testbench checks bits 63:56 of every status packet. The
+       kernel-rejected path is covered by the status run.
+   * - R32
+     - The plan never says which layers are base, and the figures compare
+       the database only, so new M1 shapes would pass.
+     - Moderate
+     - The plan names the device layers and M1 as base. ECO 2's sign-off
+       keeps M1 frozen as well, except for the V1 vias at the pins of the
+       five touched nets. Sign-off's drc check shows that the GDS is the
+       database's.
+     - Sign-off of ECO 2, frozen (base_layers and layer/M1) and drc
+   * - R33
+     - The ``fec16`` with spares is a new base layout with the same
+       revision code as release 1.2's ``fec16``, which has no spares.
+     - Minor
+     - Release 1.3's ``fec16`` is a new layout, signed off on its own. The
+       release notes say that release 1.2's layout of ``fec16`` is rebuilt
+       only from its commit and that ECO 2 applies to release 1.3's alone.
+     - Release 1.3 run
+   * - R34
+     - Each cluster's ``TIELOx1`` drives 25 inputs, and dont-touch bars
+       repair if that breaks a fan-out limit.
+     - Minor
+     - None needed. The kit's Liberty sets no fan-out or capacitance limit
+       on the tie outputs, and the SDC sets no fan-out limit. Repair warns
+       of the 65 large tie nets and leaves them, as intended.
+     - Sign-off's electrical check of the derivative
+   * - R35
+     - The plan says the missing spare flops are a known limit, but the
+       list of known limits does not have them.
+     - Minor
+     - Added to the known limits.
      - None needed

@@ -966,9 +966,12 @@ A metal-only change follows these steps.
    No cell is created, moved, removed or resized, and the fill stays.
 5. Sign-off compares the result with the derivative's final layout. The
    frozen base layers (the same cells at the same places, fill included),
-   ports, pins, pin order, outline and clock tree, and zero cells added,
-   removed, resized or moved, show that no base-layer shape changed. The
-   nets that were routed again are counted. The change's LEF equals the
+   ports, pins, pin order, outline and clock tree show that no cell moved.
+   M1 is frozen too, except for the V1 vias at the pins of the touched
+   nets, whose lower plate lies on M1. Sign-off's cell figures count cells
+   by their use, so a spare that comes into use counts as added and a cell
+   left without loads as removed, while none is resized or moved. The nets
+   that were routed again are counted. The change's LEF equals the
    derivative's.
 
 The base layers are the device layers and M1, which holds the cells'

@@ -71,6 +71,11 @@ plusargs = [
 [frozen]
 start = "build/fec16/layout/final.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["M1"]
+# the new net from the spare TIEHI and the four tie nets that it replaced
+except = ["eco2_revision_0", "net4151", "net4153", "net4162", "net4167"]
 reason = """A metal-only change: bit 56 of the four status FIFO entries leaves its \
 own tie-low cell for a spare tie-high cell, and only metal and vias change. Every cell, \
-fill included, keeps its master, place and orientation."""
+fill included, keeps its master, place and orientation. Signal wires start on M2, so \
+M1 changes only where a V1 via meets a pin: one new via at each pin of the new net, \
+and the vias of the four removed tie nets at their pins."""
