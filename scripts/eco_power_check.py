@@ -61,8 +61,8 @@ def main():
     except Failure as error:
         sys.exit(f"eco_power_check: FAIL, {error}")
 
-    print("Standard-cell power at TT (mW), release and ECO")
-    print(f"{'run':<10}{'release':>10}{'ECO':>10}{'change':>10}")
+    print("Standard-cell power at TT (mW), base layout and ECO")
+    print(f"{'run':<10}{'base':>10}{'ECO':>10}{'change':>10}")
     for run in RUNS:
         print(f"{run:<10}{before[run]:>10.3f}{after[run]:>10.3f}{after[run] - before[run]:>+10.3f}")
 
@@ -70,7 +70,7 @@ def main():
     if arguments.partial_goal is None:
         for run in RUNS:
             verdict = "met" if after[run] <= before[run] else "missed"
-            print(f"{run}: {after[run]:.3f} mW against the release's {before[run]:.3f} mW, no higher, {verdict}")
+            print(f"{run}: {after[run]:.3f} mW against the base layout's {before[run]:.3f} mW, no higher, {verdict}")
             if verdict == "missed":
                 failures.append(run)
         if failures:
@@ -83,7 +83,7 @@ def main():
     verdict = "met" if share_after <= arguments.partial_goal else "missed"
     pending = arguments.key in listed
     note = f", listed as {arguments.key} in {arguments.pending}" if pending else ""
-    print(f"partial: {share_after:.1f}% of the ECO's full load (release {share_before:.1f}%), "
+    print(f"partial: {share_after:.1f}% of the ECO's full load (base {share_before:.1f}%), "
           f"goal at most {arguments.partial_goal:.0f}%, {verdict}{note}")
     if verdict == "missed" and not pending:
         failures.append("partial share")
@@ -91,7 +91,7 @@ def main():
         failures.append(f"partial share, which is met but still listed as {arguments.key}")
     for run in ("workload", "idle"):
         verdict = "met" if after[run] <= before[run] else "missed"
-        print(f"{run}: {after[run]:.3f} mW against the release's {before[run]:.3f} mW, no higher, {verdict}")
+        print(f"{run}: {after[run]:.3f} mW against the base layout's {before[run]:.3f} mW, no higher, {verdict}")
         if verdict == "missed":
             failures.append(run)
 
