@@ -161,7 +161,7 @@ puts "base layers: [llength $cells_after] cells, none added, removed, moved or r
 if {$start ne "final"} {
   write_verilog $build_dir/place_eco2.v
   puts "after ECO 2 on $start\n[llength $changes] flops rewired"
-  return
+  exit 0
 }
 
 write_stage final
