@@ -86,19 +86,27 @@ ci: model-test conv-test dose-test function eco-function place eq-place early ch
 
 # Whole sign-off and the project's own checks on the final layout
 # Every check runs, and the target fails at the end if any of them failed.
+# Each level's own checks run beside the next level's sign-off, which
+# reads nothing that they write; their logs are printed once they end.
 FINAL_NETLIST := $(LAYOUT_DIR)/final.v
 SIGNOFF_OUT := build/signoff/fec
 
 signoff: final views eco-final eco-views f16-final f16-views e2-final e2-views
+	@mkdir -p build/own_checks
 	status=0; \
+	own() { $(MAKE) --no-print-directory $$1 > build/own_checks/$$1.log 2>&1; echo $$? > build/own_checks/$$1.status; }; \
+	collect() { wait; cat build/own_checks/$$1.log; test "$$(cat build/own_checks/$$1.status)" = 0 || { echo "$$1 failed"; status=1; }; }; \
 	$(SIGNOFF) run signoff/fec.toml -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
+	own own-checks & \
 	$(SIGNOFF) run signoff/fec_eco1.toml -j 8 $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT) || status=1; \
-	$(MAKE) --no-print-directory eco-own-checks || status=1; \
+	collect own-checks; \
+	own eco-own-checks & \
 	$(SIGNOFF) run signoff/fec16.toml -j 8 $(SIGNOFF_FLAGS) --out $(F16_SIGNOFF_OUT) || status=1; \
-	$(MAKE) --no-print-directory f16-own-checks || status=1; \
+	collect eco-own-checks; \
+	own f16-own-checks & \
 	$(SIGNOFF) run signoff/fec16_eco2.toml -j 8 $(SIGNOFF_FLAGS) --out $(E2_SIGNOFF_OUT) || status=1; \
-	$(MAKE) --no-print-directory e2-own-checks || status=1; \
+	collect f16-own-checks; \
+	own e2-own-checks; collect e2-own-checks; \
 	exit $$status
 
 own-checks: final
