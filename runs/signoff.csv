@@ -18,18 +18,33 @@ fec,wire_length_um,458625
 fec16,bench_lanes,16
 fec16,bench_map_cycles,3264
 fec16,bench_shot_rate_pct,100
-fec16,cell_area_um2,11156.4
+fec16,cell_area_um2,11275.6
 fec16,core_area_um2,43861.3
 fec16,die_area_um2,44789.8
 fec16,excepted_endpoints,0
 fec16,exceptions,2
-fec16,hold_slack_ns,0.003983
+fec16,hold_slack_ns,0.003982
 fec16,period_ns,0.941
-fec16,power_mw,67.4476
-fec16,setup_slack_ns,0.02687
+fec16,power_mw,67.3881
+fec16,setup_slack_ns,0.033759
 fec16,synth_cells,55011
 fec16,timed_endpoints,72272
-fec16,wire_length_um,468421
+fec16,wire_length_um,468954
+fec16_eco2,bench_lanes,16
+fec16_eco2,bench_map_cycles,3264
+fec16_eco2,bench_shot_rate_pct,100
+fec16_eco2,cell_area_um2,11275.6
+fec16_eco2,core_area_um2,43861.3
+fec16_eco2,die_area_um2,44789.8
+fec16_eco2,excepted_endpoints,0
+fec16_eco2,exceptions,2
+fec16_eco2,hold_slack_ns,0.003982
+fec16_eco2,period_ns,0.941
+fec16_eco2,power_mw,67.3881
+fec16_eco2,setup_slack_ns,0.033759
+fec16_eco2,synth_cells,55011
+fec16_eco2,timed_endpoints,72272
+fec16_eco2,wire_length_um,468971
 fec_eco1,bench_lanes,12
 fec_eco1,bench_map_cycles,4369
 fec_eco1,bench_shot_rate_pct,100
