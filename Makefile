@@ -204,6 +204,11 @@ f16-layout-reports: f16-final
 	  > $(F16_LOGS)/clock_latency.log 2>&1 || { tail -n 20 $(F16_LOGS)/clock_latency.log; exit 1; }
 	head -n 12 $(F16_LAYOUT)/reports/clock_latency.txt
 
+# The derivative's spare clusters, picked out on its routed layout
+doc/fec16_spares.png: flow/picture.tcl $(F16_LAYOUT)/final.def
+	LEVEL=fec16 STAGE=final IMAGE=$@ WIDTH=720 HIGHLIGHT='spare_*' QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/picture.tcl \
+	  > $(F16_LOGS)/spares_picture.log 2>&1 || { tail -n 30 $(F16_LOGS)/spares_picture.log; exit 1; }
+
 # Small picture of the routed derivative for the README
 doc/fec16_layout.png: flow/picture.tcl $(F16_LAYOUT)/final.def
 	LEVEL=fec16 STAGE=final IMAGE=$@ WIDTH=720 QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/picture.tcl \

@@ -18,6 +18,12 @@ if {[info exists ::env(WIDTH)]} {
   set width $::env(WIDTH)
 }
 
+# Cells to pick out, with the signal wires hidden
+set highlight ""
+if {[info exists ::env(HIGHLIGHT)]} {
+  set highlight $::env(HIGHLIGHT)
+}
+
 read_lef $tech_lef
 foreach flavour $threshold_flavours {
   read_lef $lef_dir/asap7sc7p5t_28_${flavour}_1x_220121a.lef
@@ -29,7 +35,7 @@ read_def $build_dir/$stage.def
 
 # Display settings only take effect inside the viewer, which runs the
 # drawing and returns.
-proc draw_layout {image width} {
+proc draw_layout {image width highlight} {
   gui::set_display_controls "Layers/*" visible true
   gui::set_display_controls "Nets/Power" visible false
   gui::set_display_controls "Nets/Ground" visible false
@@ -37,6 +43,11 @@ proc draw_layout {image width} {
   gui::set_display_controls "Misc/Instances/Names" visible false
   gui::set_display_controls "Misc/Scale bar" visible true
   gui::set_display_controls "Misc/Instances/Blockages" visible true
+  if {$highlight ne ""} {
+    gui::set_display_controls "Nets/Signal" visible false
+    gui::set_display_controls "Nets/Clock" visible false
+    select -type Inst -name $highlight -highlight 0
+  }
   save_image -width $width $image
 }
-gui::show "draw_layout $image $width" false
+gui::show [list draw_layout $image $width $highlight] false
