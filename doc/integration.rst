@@ -26,9 +26,17 @@ project's checks on each final netlist, with the parasitics that its
 sign-off run extracted. Where a figure did not change from release 1.0, the
 release 1.0 run gave it too.
 
-The notes also cover the 16-lane derivative ``fec16``, released as part of
-release 1.2, in a section of its own (`The 16-lane derivative (fec16)`_).
-Every other section describes the block at 12 lanes.
+The notes also cover the 16-lane derivative ``fec16`` in a section of its
+own (`The 16-lane derivative (fec16)`_). Release 1.3 holds releases 1.0.1
+and 1.1 of the block unchanged, with the same checksums, and two layouts of
+the derivative. One is ``fec16``, laid out again with spare cells in its
+base layers, and the other is ``fec16_eco2``, that layout after its first
+metal-only change (ECO 2). The derivative's figures come from its sign-off
+with the spares (run record "Spare cells in the derivative") and from
+ECO 2's (run record "ECO 2, the layout revision in metal"), and the
+release 1.3 run repeated them from an empty build folder (run record
+"Release 1.3 sign-off"). Every other section describes the block at 12
+lanes.
 
 Changes in release 1.1
 ----------------------
@@ -436,12 +444,14 @@ The clock, the modes, the port budgets and the constraints are the block's,
 and so are the eight SRAM macros, the 12 scan chains, the clock gating, the
 power grid with its straps on M5 to M7, the routing layers (M1 to M7) and
 the IR feed points at the chip's M8 straps every 40 um. The derivative differs
-in the figures below, in its outline and its pin places, in its power and
-in its hold buffers. Every figure in this section comes from the
-derivative's whole sign-off run and from the project's own checks on its
-final netlist (run record "The 16-lane derivative"), which the release 1.2
-run repeated from an empty build folder with the same figures (run record
-"Release 1.2 sign-off").
+in the figures below, in its outline and its pin places, in its power, in
+its hold buffers and in its spare cells. In release 1.3 it was laid out
+again with the spares in its base layers. The RTL, the outline, the pins and
+the grid are those of release 1.2. The layout figures in this section come
+from the derivative's whole sign-off run with the spares and from the
+project's own checks on its final netlist (run record "Spare cells in the
+derivative"), which the release 1.3 run repeated from an empty build folder
+(run record "Release 1.3 sign-off").
 
 =====================================  ======================  ======================
 Figure                                 Block (release 1.1)     Derivative
@@ -451,7 +461,8 @@ Cells after synthesis                  50,460                  55,011
 Registers                              15,473                  16,384
 Bounding box                           254.34 x 169.56 um      259.20 x 172.80 um
 Cycles a map (testbench workload run)  4,369                   3,264
-Hold buffers in the final netlist      814                     981
+Spare cells (gates and ties)           none                    845 (715 and 130)
+Hold buffers in the final netlist      814                     1,181
 =====================================  ======================  ======================
 
 The block's figures come from the release run of release 1.1 (run record
@@ -465,8 +476,9 @@ Hand-off set of fec16
 ``build/fec16/views``. The views are of the same kinds as the block's and
 are made in the same way, with ``flow/views.tcl`` run once for each set of
 views. Each corner's Liberty model is written in a session of its own, with
-only that corner's libraries loaded. ``make signoff`` builds all three
-levels (release 1.0.1, ECO 1 and the derivative) from a clean checkout.
+only that corner's libraries loaded. ``make signoff`` builds all four
+levels (release 1.0.1, ECO 1, the derivative and ECO 2) from a clean
+checkout.
 
 ===================  ========================================  ==============================================
 View                 File                                      Content
@@ -488,9 +500,10 @@ The abstract's SIZE is 259.2 x 172.8 um, and its two OVERLAP rectangles,
 polygon exactly. The supply pins are 48 VDD and 48 VSS straps on M7. The
 read-back check found no fault in the derivative's views, and the placed
 and final netlists are proved equivalent to the patched RTL with
-``scan_en`` held low (run record "The 16-lane derivative"). As in the block, ``fec16_shift.sdc`` holds
-``scan_en`` high at the SE pins of the 16,384 scan flops rather than at its
-port.
+``scan_en`` held low (run record "Spare cells in the derivative"). As in
+the block, ``fec16_shift.sdc`` holds ``scan_en`` high at the SE pins of the
+16,384 scan flops rather than at its port. The netlist holds the 845 spare
+cells too (`Spare cells of fec16`_).
 
 The hand-off netlists are flat, with one module each (``fec`` and
 ``fec16``). In RTL only the top is renamed, and the derivative's submodules
@@ -517,18 +530,19 @@ Die polygon             (0, 0), (259.20, 0), (259.20, 95.04),
                         (155.52, 95.04), (155.52, 172.80), (0, 172.80)
 Core                    The same L, 1.08 um inside the die
 L-shaped core area      35,799.1 um2
-Utilization over the L  53.9% by the sizing rule, 55.1% after placement
+Utilization over the L  53.9% by the sizing rule, 55.4% after placement
 ======================  ==================================================
 
-The bounding box is 1.9% larger than the block's in each direction, so the
-notch's vertical edge lies 2.92 um further right and its lower edge
-1.89 um higher. A short-range correction block drawn for the block's notch
-would leave gaps of 1.94 um and 1.35 um beside a derivative, and the
-376 ps input delay assumes that the two blocks abut. The neighbour of a
-derivative must therefore be drawn for the derivative's notch (FEC block
-design review, R19). The macros keep the block's arrangement, placed again
-from the new core edges, and the channel between the map SRAMs widens to
-16.45 um.
+The utilization after placement includes the spares, and it was 55.1%
+without them in release 1.2. The bounding box is 1.9% larger than the
+block's in each direction, so the notch's vertical edge lies 2.92 um
+further right and its lower edge 1.89 um higher. A short-range correction
+block drawn for the block's notch would leave gaps of 1.94 um and 1.35 um
+beside a derivative, and the 376 ps input delay assumes that the two blocks
+abut. The neighbour of a derivative must therefore be drawn for the
+derivative's notch (FEC block design review, R19). The macros keep the
+block's arrangement, placed again from the new core edges, and the channel
+between the map SRAMs widens to 16.45 um.
 
 Pins of fec16
 ~~~~~~~~~~~~~
@@ -560,80 +574,231 @@ Timing and clock of fec16
 The port budgets, the modes and the uncertainties are those of the block
 (`Port timing`_ and `Clock and reset`_). The read-back check times every
 port from the derivative's stand-alone SDCs with its SS parasitics (run
-record "The 16-lane derivative"):
+record "Spare cells in the derivative"). Release 1.2's views gave 114.7 ps
+setup and 39.2 ps hold in ``func``.
 
 =======  ===========  ======================  ===========  ==========
 Mode     Ports timed  Not counted             Worst setup  Worst hold
 =======  ===========  ======================  ===========  ==========
-func     225          ``core_clk``,           114.7 ps     39.2 ps
+func     225          ``core_clk``,           92.9 ps      31.4 ps
                       ``scan_en``
-shift    226          ``core_clk``            5,397.6 ps   39.3 ps
+shift    226          ``core_clk``            5,418.7 ps   31.4 ps
 =======  ===========  ======================  ===========  ==========
 
 Sign-off gives the routed figures below, with extracted parasitics (run
-record "The 16-lane derivative").
+record "Spare cells in the derivative").
 
 ========================================  ===========  =====================================
 Figure                                    Limit        Sign-off
 ========================================  ===========  =====================================
-Setup, ``func``, SS                       At least 0   +26.9 ps
+Setup, ``func``, SS                       At least 0   +33.8 ps
 Hold, ``func`` and ``shift``, FF          At least 0   +4.0 ps
-Hold, ``func`` and ``shift``, SS          At least 0   +15.7 ps
-Setup, ``shift``, SS                      At least 0   +5,570 ps
-Mean clock arrival at port registers                   299.3 ps (SS), 229.1 ps (TT),
-                                                       191.2 ps (FF)
-Clock skew                                             33 ps
-Port registers from the mean arrival      47 ps        14 ps
-Clock-pin slew, TT                        60 ps        41 ps
+Hold, ``func`` and ``shift``, SS          At least 0   +12.6 ps
+Setup, ``shift``, SS                      At least 0   +5,566 ps
+Mean clock arrival at port registers                   298.6 ps (SS), 228.1 ps (TT),
+                                                       189.9 ps (FF)
+Clock skew                                             34 ps
+Port registers from the mean arrival      47 ps        11 ps
+Clock-pin slew, TT                        60 ps        42 ps
 ========================================  ===========  =====================================
 
 The worst setup path lies inside a lane, from ``partial_sum_q`` to
 ``product_q``, and the worst hold path runs from the tile store's write
 data to the SRAM's ``wd_in``. The chip must time the boundary against the
 derivative's own mean insertion delay at the port registers, which its
-Liberty models already include (299.3 ps at SS and 191.2 ps at FF). Over
-all registers the mean arrival at SS is 324.6 ps, from 305.3 to 342.3 ps
-(own report ``scripts/clock_latency.tcl``). The routed derivative holds 981
-hold buffers: 386 at SRAM inputs, 188 on scan inputs and 407 elsewhere (own
-report ``scripts/hold_buffers.py``).
+Liberty models already include (298.6 ps at SS and 189.9 ps at FF). Over
+all registers the mean arrival at SS is 324.4 ps, from 300.9 to 339.1 ps
+(own report ``scripts/clock_latency.tcl``). The routed derivative holds
+1,181 hold buffers: 244 at SRAM inputs, 176 on scan inputs and 761
+elsewhere (own report ``scripts/hold_buffers.py``). That is 200 more than
+release 1.2's layout, because the placer lands differently around the
+fixed spare strips.
 
 The testbench's workload run on the derivative's RTL measures 3,264 cycles
 a map at 16 lanes, against the goal of at most 3,600. That is one map every
 3.07 us at 1.0625 GHz, where the block takes 4,369 cycles or 4.11 us. A
-burst runs 100 shots per 100 cycles (run record "The 16-lane derivative").
+burst runs 100 shots per 100 cycles (run record "Spare cells in the
+derivative").
 
 Power, IR drop and scan of fec16
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Power is taken as for the block (`Power and IR drop`_), from the own power
 check on the final netlist at TT with extracted TT parasitics, and counts
-standard cells only (run record "The 16-lane derivative").
+standard cells only (run record "Spare cells in the derivative").
 
 =============  ==============  =======  ======  ===================
 Workload       Standard cells  Of full  Target  Block (release 1.1)
 =============  ==============  =======  ======  ===================
-Full load      35.397 mW       100%             31.415 mW
-Partial load   9.559 mW        27.0%    40%     10.622 mW, 33.8%
-Idle           0.776 mW        2.2%     15%     0.716 mW, 2.3%
+Full load      35.349 mW       100%             31.415 mW
+Partial load   9.555 mW        27.0%    40%     10.622 mW, 33.8%
+Idle           0.749 mW        2.1%     15%     0.716 mW, 2.3%
 =============  ==============  =======  ======  ===================
 
 At full load the convolver does a third more work a cycle, while the
 partial run's stimulus is fixed at one tile every 14,400 cycles. With the
-SRAMs the workload run takes 61.94 mW in the own check, and the sign-off
-command's power check reads 67.45 mW. Of the standard cells 8.9%
-are SLVT, and 99.8% of the registers are behind clock gates (own checks).
+SRAMs the workload run takes 61.90 mW in the own check, and the sign-off
+command's power check reads 67.39 mW. Of the standard cells 8.8% are SLVT,
+and 99.8% of the registers are behind clock gates (own checks). The spares'
+leakage is part of every figure, and they never switch.
 
 With the block's assumptions for the macros and the chip's M8 straps,
 sign-off measures a static IR drop of 1.11% on VDD and 0.92% on VSS,
 against 3%, with the worst drop at the shot queue's register file (run
-record "The 16-lane derivative").
+record "Spare cells in the derivative").
 
 The 16,384 flops form 12 chains of 1,365 or 1,366 flops, so one pattern
 takes 1,366 shift cycles, or 13.7 us at 100 MHz. Chains 0, 1, 3, 4, 6, 7,
 9 and 10 hold 1,365 flops and return their pattern inverted at
-``scan_out``. The scan shift simulation of the final netlist passes through
-all 12 chains, and the four-state run passes too (own checks, run record
-"The 16-lane derivative").
+``scan_out``. The spares have no scan or clock pins and are in no chain.
+The scan shift simulation of the final netlist passes through all 12
+chains, and the four-state run passes too (own checks, run record "Spare
+cells in the derivative").
+
+Spare cells of fec16
+~~~~~~~~~~~~~~~~~~~~
+
+The derivative carries spare cells in its base layers, so that a fault
+found after the base layers are made can be mended in metal alone (FEC
+block specification, Spare cells and metal-only changes). The block's
+releases 1.0.1 and 1.1 hold no spares, and neither did release 1.2's
+``fec16``.
+
+The spares form 65 clusters, one for each centre of an 11 x 7 grid over
+the bounding box, less the 12 centres in the notch. Each cluster is a strip
+4.70 um long in one row. A centre that fell on an SRAM, its halo or a gap
+between rows was moved to the nearest free place in a row. Of the 65
+clusters, 31 moved by more than 3 um, by at most 26.8 um, and they now sit
+in the tile store's channels and beside the SRAMs. The spare stage's log
+(``build/fec16/layout/logs/spares.log``) lists each cluster's grid centre
+and placed centre, and ``final.def`` holds every spare cell. The clusters
+are numbered from 01 at the lower left along each grid row. Their cells are
+named ``spare_NN_<function>_<n>`` (``spare_12_nand2_2``, for example), the
+tie cells ``spare_NN_tielo`` and ``spare_NN_tiehi``, and the cluster's low
+net ``spare_NN_low``.
+
+Each cluster holds the cells below, all LVT.
+
+================  =====  ===================================================
+Cell              Count  Typical use
+================  =====  ===================================================
+``INVx2``         2      Inversion, or the select of a mux
+``BUFx4f``        1      Repeater on a long new net
+``NAND2x1``       2      AND term, with an inverter for AND
+``NOR2x1``        2      OR term, with an inverter for OR
+``AOI22x1``       1      Two-term sum of products
+``OAI22x1``       1      Two-term product of sums
+``AO22x1``        1      Two-input mux, with an inverter on the select
+``XOR2x1``        1      Compare or parity bit
+``TIELOx1``       1      Holds every spare input of the cluster at 0
+``TIEHIx1``       1      Free constant 1 for a later change
+================  =====  ===================================================
+
+That makes 715 spare gates and 130 tie cells, 82.4 um2 in all. The gates
+are 1.17% of the standard cells, against at least 1%. The floorplan check
+measures the distance from points every 5 um along every row to the nearest
+cluster with each function. Every point lies within 23.9 um of each
+function, against a bound of 26 um (run record "Spare cells in the
+derivative").
+
+Every input of a cluster's gates is on the cluster's low net, driven by its
+``TIELOx1``. The gates' outputs and the ``TIEHIx1`` output connect to
+nothing. The spares and their low nets are ``FIXED`` and dont-touch from
+before global placement, so no later stage moves, sizes, buffers or removes
+them. DEF cannot hold dont-touch, so each layout stage writes the flags
+beside its DEF (``final.spares`` beside ``final.def``). Because the spares'
+outputs drive nothing, they lie outside every cone that the equivalence
+checks compare.
+
+A later metal-only change follows the method of the FEC block
+specification, section Metal-only change method. The change is an RTL
+patch in ``eco/`` on the derivative's patched RTL, with its testbench
+patch. Its synthesized netlist is compared with the derivative's register
+by register, and only the difference is mapped onto the nearest spares,
+with each new constant on a tie cell. On the routed database the chosen
+spares are connected, the replaced drivers lose their loads and stay in
+place, and only the touched nets are routed again. Sign-off then compares
+the result with the derivative's layout, with ``base_layers``, ``ports``,
+``pins``, ``pin_order``, ``outline`` and ``clock_tree`` frozen, and M1
+frozen too except for the V1 vias at the pins of the touched nets. A fix
+path pays about 20 ps at SS for the wires to the cluster and back, plus the
+delay of each spare gate. A hold miss can be mended only by routing the
+early path through a spare buffer or an inverter pair. There are no spare
+flops or clock gates, so a fix that needs a new register still needs new
+base layers.
+
+ECO 2 uses one spare, ``spare_07_tiehi`` at (155.5, 12.2) um, near the
+bottom edge. It now drives the net ``eco2_revision_0`` to the D inputs of
+bit 56 of the four status FIFO entries (``u_egress.status_fifo_q[56]``,
+``[120]``, ``[184]`` and ``[248]``). The four tie cells that drove those
+inputs stay in place with their outputs free. Every other spare is still
+unused in ``fec16_eco2``, which the spare check on ECO 2's final layout
+confirms (run record "ECO 2, the layout revision in metal").
+
+fec16 after ECO 2 (fec16_eco2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``fec16_eco2`` is the derivative's layout with spares after ECO 2, the
+first metal-only change. ECO 2 puts the layout revision into bits 63:56 of
+every status packet (FEC block specification, Layout revision code), and
+changes nothing else in the function. Its top module is still named
+``fec16``.
+
+=============================================  ==========
+Layout                                         Bits 63:56
+=============================================  ==========
+The block ``fec``, every release               0x00
+``fec16`` of release 1.2, without spares       0x00
+``fec16`` of release 1.3, with spares          0x00
+``fec16_eco2`` of release 1.3                  0x01
+=============================================  ==========
+
+Each later metal-only change will raise the revision. Every status packet
+carries it, but the block sends a status packet only when a record raises
+one. To read the revision without changing the kernel, software can send a
+configuration packet whose kernel sum is over the limit, such as one with
+every coefficient at 0xFFFF. The kernel is rejected, the bound kernel stays
+as it was, and the status packet (code 2) carries the revision (FEC block
+interface, section Status packet).
+
+``make e2-final`` writes the routed database and GDS into
+``build/fec16_eco2/layout`` (``final.odb`` and ``final.gds``), and ``make
+e2-views`` writes the other views into ``build/fec16_eco2/views`` under the
+derivative's file names: ``fec16.v``, ``fec16.lef``, ``fec16_tech.lef``,
+``fec16_SS.lib``, ``fec16_FF.lib``, ``fec16_SS.spef``, ``fec16_FF.spef``,
+``fec16_func.sdc`` and ``fec16_shift.sdc``. The LEF and the technology
+supplement are byte for byte those of ``fec16``, which ``make e2-views``
+checks, so the chip's floorplan does not change between the two.
+
+The netlist differs from that of ``fec16`` only in the revision net, which
+replaces the four tie nets of bit 56. The SPEF differs in those nets and in
+the coupling of 128 neighbouring nets to them, whose wires did not move.
+The Liberty models differ by at most 0.01 ps in some arc values. The SDC
+files of the two builds are equal. Timing, power and IR drop are those of
+the derivative (run record "ECO 2, the layout revision in metal"):
+
+==============================================  ==================  ==================
+Figure                                          ``fec16``           ``fec16_eco2``
+==============================================  ==================  ==================
+Setup, ``func``, SS (sign-off)                  +33.8 ps            +33.8 ps
+Hold, FF and SS (sign-off)                      +4.0 and +12.6 ps   +4.0 and +12.6 ps
+Mean clock arrival at port registers, SS        298.6 ps            298.6 ps
+Static IR drop, VDD and VSS (sign-off)          1.11% and 0.92%     1.11% and 0.92%
+Standard cells, full, partial, idle (TT, own)   35.349, 9.555 and   35.349, 9.555 and
+                                                0.749 mW            0.749 mW
+Hold buffers                                    1,181               1,181
+Spares in use                                   none                ``spare_07_tiehi``
+==============================================  ==================  ==================
+
+ECO 2's sign-off compares its layout with that of ``fec16`` and finds one
+cell added (the spare TIEHI taken into use), four removed (the tie cells
+left without loads), none moved or resized and five nets routed again. Its
+frozen checks pass, and its final netlist is proved equivalent to ECO 2's
+patched RTL.
+
+Both layouts carry the top name ``fec16``, so a chip holds one or the
+other. The chip tells them apart only by the revision in the status
+packets and by the hand-off folder they come from.
 
 Known limits
 ------------
@@ -663,3 +828,13 @@ Known limits
   port. A chip that holds ``scan_en`` high at its own port meets the same
   OpenSTA limit, and the block's registers behind clock gates go untimed
   in its flat shift timing.
+* The derivative's spares hold no flops or clock gates, so a metal-only
+  change cannot add a register. Such a fix needs new base layers.
+* Release 1.3's ``fec16`` supersedes the layout of release 1.2, which has
+  no spares. That layout can be rebuilt only from its commit 074aabf. Both
+  send revision 0, so software cannot tell them apart, and ECO 2 applies to
+  release 1.3's layout alone.
+* In the sign-off runs of ``fec16`` and ``fec16_eco2``, control mutants 102
+  and 109 survive, and 18 of 20 control mutants are caught. Mutant 102
+  inverts a bit of the reset value of the sequencer's ``centre_tap_q``, and
+  mutant 109 changes the restore step of the window's slot rings.

@@ -101,5 +101,7 @@ chains (16,384 flops), the four-state run, cell shares (SLVT 8.8%, gated
 hold buffers and clock latency, and the final netlist proved equal to the
 patched RTL. Control mutants 102 and 109 survive as before.
 
-Not run here: views of ``fec16`` other than those that ECO 2's LEF check
-needs, and the block's and ECO 1's layouts, which the release run rebuilds.
+The derivative's views were written from this layout and read back with
+no fault (225 ports timed in ``func``, worst setup 92.9 ps and hold
+31.4 ps at SS). Not run here: the block's and ECO 1's layouts, which the
+release run rebuilds.
