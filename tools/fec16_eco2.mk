@@ -96,8 +96,10 @@ e2-eq-place: $(E2_LAYOUT)/place_eco2.v $(E2_NETLIST)
 	  sh tools/eqcheck/prove.sh fec16_eco2_place $(E2_LAYOUT)/place_eco2.v $(E2_SYNTH)
 
 .PHONY: e2-src e2-synth e2-place e2-final e2-views e2-eq-final e2-eq-place
+# The sign-off compares the final netlist with the patched RTL's synthesis,
+# and its benches read the patched copy, so both come with the layout.
 e2-src: $(E2_SRC)/patched
 e2-synth: $(E2_NETLIST)
 e2-place: $(E2_LAYOUT)/place_eco2.v
-e2-final: $(E2_LAYOUT)/final.gds $(E2_LAYOUT)/final.v $(E2_LAYOUT)/final.png
+e2-final: $(E2_LAYOUT)/final.gds $(E2_LAYOUT)/final.v $(E2_LAYOUT)/final.png $(E2_NETLIST)
 e2-views: $(E2_VIEW_FILES) $(E2_VIEWS)/logs/check.log
