@@ -35,7 +35,10 @@ help:
 	@echo "make f16-place   the 16-lane derivative fec16 through detailed placement, in build/fec16"
 	@echo "make f16-final   the derivative to GDS, and f16-views its hand-off views"
 	@echo "make f16-signoff the whole sign-off of fec16 and its own checks"
-	@echo "make signoff     everything from a clean checkout to GDS, release 1.0.1, ECO 1 and fec16, each with the whole"
+	@echo "make e2-final    ECO 2 on the derivative's routed layout, in metal only, and e2-views its hand-off views"
+	@echo "make e2-signoff  the whole sign-off of ECO 2 and its own checks"
+	@echo "make mutant-proofs  proofs that control mutants 102 and 109 cannot reach the ports (mutant-proofs-bad: bad inputs)"
+	@echo "make signoff     everything from a clean checkout to GDS, release 1.0.1, ECO 1, fec16 and ECO 2, each with the whole"
 	@echo "                 sign-off and the project's own checks"
 	@echo "                 (SIGNOFF_FLAGS=--record writes the sign-off figures to runs/signoff.csv)"
 	@echo "make layout-reports  hold buffers and clock insertion delay of the final layout"
@@ -73,6 +76,16 @@ f16-function: f16-src
 # Constraints and taps of the derivative's placed layout
 f16-early: $(F16_LAYOUT)/place_detail.def
 	$(SIGNOFF) run signoff/fec16.toml --early $< -j $(SIGNOFF_JOBS) --out build/signoff/fec16_early
+
+# Proofs that control mutants 102 and 109, which survive the sign-off
+# benches, cannot reach the ports, and the same checks on inputs they must
+# refuse
+.PHONY: mutant-proofs mutant-proofs-bad
+mutant-proofs:
+	sh tests/mutants/run.sh
+
+mutant-proofs-bad:
+	sh tests/mutants/run.sh bad
 
 # Function checks of ECO 2's configuration on its patched RTL
 e2-function: e2-src
