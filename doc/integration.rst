@@ -837,4 +837,7 @@ Known limits
 * In the sign-off runs of ``fec16`` and ``fec16_eco2``, control mutants 102
   and 109 survive, and 18 of 20 control mutants are caught. Mutant 102
   inverts a bit of the reset value of the sequencer's ``centre_tap_q``, and
-  mutant 109 changes the restore step of the window's slot rings.
+  mutant 109 changes the restore step of the window's slot rings. Both are
+  proved unobservable at the boundaries of the units that they change, at
+  every level where they survive, with the limits that the specification
+  lists (FEC block specification, Known limits).

@@ -1012,6 +1012,23 @@ ECO 2's testbench patch checks bits 63:56 of every status packet against
 the revision, and bits 55:0 against the expected packets as before. The
 derivative's testbench keeps expecting zero there.
 
+Spares and ECO 2 in the layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative was laid out again with its spares and signed off (run
+record "Spare cells in the derivative"). The 65 clusters hold 715 spare
+gates and 130 ties, 1.17% of the standard cells, and every row point lies
+within 23.9 um of each function. Setup at SS rose from +26.9 to +33.8 ps,
+hold at FF stayed at +4.0 ps, and the hold buffers rose from 981 to 1,181,
+since the placer lands differently around the strips. Power on the three
+workloads changed by less than 0.1 mW.
+
+ECO 2 used one spare, ``spare_07_tiehi``, 13.6 to 15.4 um from the four
+flops, and routed one new net on M2 to M4 (run record "ECO 2, the layout
+revision in metal"). Sign-off found no change in the base layers, ports,
+pins, pin order, outline, clock tree or M1 outside the pin vias, and the
+ECO's timing and power equal the derivative's.
+
 Floorplan
 ---------
 
@@ -1452,11 +1469,15 @@ Known limits
   lanes (3,277 against 3,600) but not 3,600 cycles in absolute terms.
 * The derivative's spares hold no flops or clock gates, so a metal-only
   change cannot add a register. Such a fix needs new base layers.
-* In the derivative's sign-off, control mutant 109 survives. It changes
-  the restore step of the window's slot rings. At 16 lanes every batch
-  takes exactly one segment slot, which is loaded again in full before its
-  next batch, so the restored value is never read. This is reasoning only,
-  and no proof or test shows it.
+* Control mutants 102 (the reset value of the sequencer's centre tap
+  flags) and 109 (the restore of cell 31 of slot 0's left ring) survive the
+  sign-off benches, 109 at 16 lanes only. Both are proved unobservable at
+  the boundaries of the units that they change (``tests/mutants``): 102 at
+  12 and 16 lanes, 109 at 16 lanes, where every batch reads one segment and
+  slot 0 is loaded again before it is read. The step from the units to the
+  ports rests on the convolver's wiring, the units' gated clocks are taken
+  as one clock, and both copies start equal at the first edge that samples
+  reset.
 * Three mutants keep a clock gate open or change a reset value that no port
   shows. Only the clock gate checks catch them, and those run in the second
   bench, which the sign-off command does not count at a release. The main
