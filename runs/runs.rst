@@ -39,6 +39,12 @@ No.  Record                             Commit     Stage reached   WNS      TNS 
 25   016-fec16-spares                   c48c0ad    SIGNOFF PASS    +33.8    0        +4.0      0         0        11,276    1,181
 26   017-eco2-revision (--record)       c48c0ad    SIGNOFF PASS    +33.8    0        +4.0      0         0        11,276    1,181
 27   016-fec16-spares (--record)        c48c0ad    SIGNOFF PASS    +33.8    0        +4.0      0         0        11,276    1,181
+28   018-release-1.3 (first run)        7ef0301    3 PASS, ECO 2   n/a      n/a      n/a       0         0        n/a       n/a
+                                                   FAIL
+29   018-release-1.3, release 1.0.1     21df15e    SIGNOFF PASS    +29.3    0        +3.7      0         0        10,461    746
+30   018-release-1.3, ECO 1             21df15e    SIGNOFF PASS    +29.4    0        +3.7      0         0        10,473    814
+31   018-release-1.3, fec16             21df15e    SIGNOFF PASS    +33.8    0        +4.0      0         0        11,276    1,181
+32   018-release-1.3, ECO 2             21df15e    SIGNOFF PASS    +33.8    0        +4.0      0         0        11,276    1,181
 ===  =================================  =========  ==============  =======  =======  ========  ========  =======  ========  ============
 
 Run 6's slack and hold are the flow's own figures, since its sign-off run
@@ -64,4 +70,8 @@ router's two markers and was not signed off. Runs 22 to 24 are release 1.2, rebu
 build folder with ``make signoff``. Run 25 is the derivative with its spare cells,
 whose figures stayed within 2% of release 1.2's rows, and run 27 the same
 layout signed off again with ``--record`` to renew those rows. Run 26 is
-ECO 2 on run 25's layout.
+ECO 2 on run 25's layout. Run 28 was the first release run of
+release 1.3, in which ECO 2's sign-off found no patched RTL or synthesis;
+its other three levels passed, and it is summed up in one row. Runs 29 to
+32 are release 1.3, rebuilt from an empty build folder with ``make
+signoff``.

@@ -11,7 +11,10 @@ stream to the shot shaper. The block is hardened as one flat ASAP7 block at
 and eight SRAM macros, in an L-shaped outline whose upper-right notch holds
 the short-range correction block. Its derivative `fec16` is the same block
 at 16 lanes in an outline of its own, which meets one map every 3,600
-cycles as measured.
+cycles as measured. Since release 1.3 the derivative carries spare cells
+in its base layers for changes in metal alone, and `fec16_eco2` is the
+derivative after the first of them, ECO 2, which puts the layout revision
+into the status packets.
 
 ![Routed block](doc/layout.png)
 
@@ -25,68 +28,108 @@ and the notch at the upper right.
 The derivative `fec16` (made by `make doc/fec16_layout.png`) has the same
 floorplan in a bounding box of 259.20 x 172.80 um.
 
-## Release 1.2
+![Spare clusters of the derivative](doc/fec16_spares.png)
 
-Release 1.2 is release 1.1, unchanged, together with the derivative
-`fec16`. The derivative is the frozen RTL with ECO 1's patch and a patch
-that sets `LANES` to 16 and names the top `fec16` (`fec16/`), laid out with
-the block's stage scripts and its own level settings
-(`flow/levels/fec16.tcl`), and signed off on its own configuration
-(`signoff/fec16.toml`). Its outline was sized from its own netlist by the
-block's rule and fixed at 259.20 x 172.80 um (44,789.8 um2) in commit
-e1d07dd (`runs/014-fec16.rst`). The helper scripts that name no tool
-moved from `tools/` to `scripts/`, and the layouts of releases 1.0.1 and
-1.1 kept their checksums.
+Its 65 spare clusters (made by `make doc/fec16_spares.png`) lie on a grid
+over the L, and those whose grid point fell on an SRAM moved into the
+tile store's channels and beside the SRAMs.
 
-Every figure below comes from the release run of commit 074aabf, rebuilt
-from an empty build folder with `make signoff` in 104.7 minutes, in which
-the three whole sign-off runs, of release 1.0.1, ECO 1 and `fec16`, ended
-in SIGNOFF PASS with every figure matching `runs/signoff.csv`, and every one
-of the project's own checks passed, with ECO 1's partial-load goal listed as
-open in `tb/pending` (`runs/015-release-1.2.rst`). The release notes
-(`doc/release_notes_1.2.rst`) list the derivative's hand-off set, and the
-integration notes (`doc/integration.rst`) say how to use it.
+## Release 1.3
 
-| Target | Limit | Release 1.0.1 | Release 1.1 | fec16 | Source |
-|---|---|---|---|---|---|
-| Setup, func, SS (0.63 V, 100 C), 5% OCV | slack >= 0 | +29.3 ps | +29.4 ps | +26.9 ps | sign-off |
-| Hold, func and shift, FF | slack >= 0 | +3.7 ps | +3.7 ps | +4.0 ps | sign-off |
-| Setup, shift (10 ns), SS | slack >= 0 | +5,570 ps | +5,566 ps | +5,570 ps | sign-off |
-| Port registers from the mean clock arrival | 5% of the period | 16 ps | 20 ps | 14 ps | sign-off |
-| Clock-pin slew at TT | 60 ps | 42 ps | 42 ps | 41 ps | sign-off |
-| Map rate | 3,600 cycles at 16 lanes | 3,277 scaled (4,369 at 12 lanes) | 3,277 scaled | 3,264 at 16 lanes | bench, workload run |
-| Shot rate in a burst | 99 per 100 cycles | 100 | 100 | 100 | bench, burst run |
-| Outline, bounding box | fixed per level | 43,126 um2 | 43,126 um2 | 44,790 um2 | sign-off |
-| Cells after synthesis | | 50,449 | 50,460 | 55,011 | synthesis |
-| SLVT share of cells | 35% | 9.0% | 9.0% | 8.9% | own check |
-| Flops behind clock gates | 90% | 99.8% | 99.8% | 99.8% | own check |
-| Idle power, share of full load (TT) | 15% | 2.3% | 2.3% | 2.2% | own check |
-| Partial-load power, share of full load (TT) | 40% | 35.9% | 33.8% | 27.0% | own check |
-| Partial-load goal of ECO 1 | 33% | | 33.8%, missed | | own check |
-| Full load and idle of ECO 1 | no more than 1.0.1 | | 31.415 and 0.716 mW, met | | own check |
-| Static IR drop per rail | 3% | 1.09% VDD, 0.93% VSS | 1.09% VDD, 0.93% VSS | 1.11% VDD, 0.92% VSS | sign-off |
-| DRC and router markers | 0 | 0 and 0 | 0 and 0 | 0 and 0 | sign-off |
-| Coverage, lines and branches | 90% | 100% and 100% | 100% and 98.2% | 99.8% and 98.0% | sign-off |
-| Mutants caught, all and control logic | 85% and 70% | 100% and 95% | 100% and 95% | 100% and 90% | sign-off |
-| Hold buffers | | 746 | 814 | 981 | own report |
+Release 1.3 is release 1.2 with spare cells in the derivative and the
+derivative's first metal-only change. Releases 1.0.1 and 1.1 of the block
+are unchanged, with the checksums of release 1.2, and hold no spares.
+
+- `fec16` now carries 65 clusters of 11 spare gates (inverters, a buffer,
+  NAND2, NOR2, AOI22, OAI22, AO22 as a mux, XOR2) and a TIELO and TIEHI
+  each, 715 gates and 130 ties, 1.17% of its standard cells, placed by a
+  stage of their own between the power grid and global placement
+  (`flow/spares.tcl`, settings in `flow/levels/fec16.tcl`). Every row
+  point lies within 23.9 um of each function. Since every stage after the
+  spares ran anew, release 1.2's layout of `fec16` (no spares) is
+  superseded and can be rebuilt only from its commit 074aabf
+  (`runs/016-fec16-spares.rst`).
+- ECO 2 puts the layout revision 1 into status bits 63:56 (0 in every
+  other layout). It is an RTL and bench patch in `eco/eco2/` and a stage on
+  the derivative's routed database (`flow/eco2.tcl`) that takes bit 56 of
+  the four status FIFO entries off their own tie-low cells and onto the
+  spare `spare_07_tiehi`, with no cell added, moved, removed or resized,
+  fill included. Its sign-off (`signoff/fec16_eco2.toml`) keeps the base
+  layers, ports, pins, pin order, outline, clock tree and M1 frozen but for
+  the V1 vias at the five touched nets' pins (`runs/017-eco2-revision.rst`).
+- The plan (specification, Spare cells and metal-only changes) was reviewed
+  with only the requirements, the plan and the interface (design review R27
+  to R35).
+- Control mutants 102 (the reset value of the sequencer's centre tap
+  flags) and 109 (the restore of cell 31 of slot 0's left ring), which
+  survived in more than one release, are proved unobservable at the
+  boundaries of the units that they change, 102 at 12 and 16 lanes
+  (release 1.0.1, ECO 1, `fec16`, `fec16_eco2`) and 109 at 16 lanes, with
+  sby (smtbmc, k-induction) in `tests/mutants/` (`make mutant-proofs`,
+  13 checks in 14.5 minutes). At 12 lanes 109 is visible, and the locked
+  testbench catches it. Each check refuses an input it must refuse
+  (`make mutant-proofs-bad`, 5 of 5).
+
+Every figure below comes from the release run of commit 21df15e,
+rebuilt from an empty build folder with `make signoff` in 104.8
+minutes, in which the four whole sign-off runs, of release 1.0.1, ECO 1,
+`fec16` and `fec16_eco2`, ended in SIGNOFF PASS, and every one of the
+project's own checks passed, with ECO 1's partial-load goal listed as open
+in `tb/pending` (`runs/018-release-1.3.rst`). The layouts of releases
+1.0.1 and 1.1 kept their checksums. A first release run of commit 7ef0301
+failed only ECO 2's sign-off, which found no patched RTL or synthesized
+netlist, since make did not build them with ECO 2's layout; commit 21df15e
+fixed that. The release notes
+(`doc/release_notes_1.3.rst`) list the hand-off set, and the integration
+notes (`doc/integration.rst`) say where the spares are and how to use them.
+
+| Target | Limit | Release 1.0.1 | Release 1.1 | fec16 | fec16_eco2 | Source |
+|---|---|---|---|---|---|---|
+| Setup, func, SS (0.63 V, 100 C), 5% OCV | slack >= 0 | +29.3 ps | +29.4 ps | +33.8 ps | +33.8 ps | sign-off |
+| Hold, func and shift, FF | slack >= 0 | +3.7 ps | +3.7 ps | +4.0 ps | +4.0 ps | sign-off |
+| Setup, shift (10 ns), SS | slack >= 0 | +5,570 ps | +5,566 ps | +5,566 ps | +5,566 ps | sign-off |
+| Port registers from the mean clock arrival | 5% of the period | 16 ps | 20 ps | 11 ps | 11 ps | sign-off |
+| Clock-pin slew at TT | 60 ps | 42 ps | 42 ps | 42 ps | 42 ps | sign-off |
+| Map rate | 3,600 cycles at 16 lanes | 3,277 scaled (4,369 at 12 lanes) | 3,277 scaled | 3,264 at 16 lanes | 3,264 at 16 lanes | bench, workload run |
+| Shot rate in a burst | 99 per 100 cycles | 100 | 100 | 100 | 100 | bench, burst run |
+| Outline, bounding box | fixed per level | 43,126 um2 | 43,126 um2 | 44,790 um2 | 44,790 um2 | sign-off |
+| Cells after synthesis | | 50,449 | 50,460 | 55,011 | 55,011 | synthesis |
+| Spare gates and ties | 1% of cells (fec16) | none | none | 715 and 130 | 715 and 130, one TIEHI used | floorplan check |
+| Status bits 63:56 (layout revision) | | 0 | 0 | 0 | 1 | bench |
+| Base layers, pins, outline, clock tree against fec16 | unchanged | | | | 0 changes | sign-off, frozen |
+| SLVT share of cells | 35% | 9.0% | 9.0% | 8.8% | 8.8% | own check |
+| Flops behind clock gates | 90% | 99.8% | 99.8% | 99.8% | 99.8% | own check |
+| Idle power, share of full load (TT) | 15% | 2.3% | 2.3% | 2.1% | 2.1% | own check |
+| Partial-load power, share of full load (TT) | 40% | 35.9% | 33.8% | 27.0% | 27.0% | own check |
+| Partial-load goal of ECO 1 | 33% | | 33.8%, missed | | | own check |
+| Power of ECO 2 | no more than fec16 | | | | equal on all three runs | own check |
+| Static IR drop per rail | 3% | 1.09% VDD, 0.93% VSS | 1.09% VDD, 0.93% VSS | 1.11% VDD, 0.92% VSS | 1.11% VDD, 0.92% VSS | sign-off |
+| DRC and router markers | 0 | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | sign-off |
+| Coverage, lines and branches | 90% | 100% and 100% | 100% and 98.2% | 99.8% and 98.0% | 99.8% and 98.0% | sign-off |
+| Mutants caught, all and control logic | 85% and 70% | 100% and 100% | 100% and 95% | 100% and 90% | 100% and 90% | sign-off |
+| Hold buffers | | 746 | 814 | 1,181 | 1,181 | own report |
 
 Power at TT for the three workloads, from the own power check with each
 sign-off run's extracted TT parasitics (standard cells, with the clock tree
 and leakage):
 
-| Workload | Release 1.0.1 | Of full load | Release 1.1 | Of full load | fec16 | Of full load |
-|---|---|---|---|---|---|---|
-| Full load (workload run) | 31.42 mW | 100% | 31.42 mW | 100% | 35.40 mW | 100% |
-| Partial load | 11.28 mW | 35.9% | 10.62 mW | 33.8% | 9.56 mW | 27.0% |
-| Idle | 0.716 mW | 2.3% | 0.716 mW | 2.3% | 0.776 mW | 2.2% |
+| Workload | Release 1.0.1 | Release 1.1 | fec16 | fec16_eco2 |
+|---|---|---|---|---|
+| Full load (workload run) | 31.42 mW | 31.42 mW | 35.35 mW | 35.35 mW |
+| Partial load | 11.28 mW, 35.9% | 10.62 mW, 33.8% | 9.56 mW, 27.0% | 9.56 mW, 27.0% |
+| Idle | 0.716 mW, 2.3% | 0.716 mW, 2.3% | 0.749 mW, 2.1% | 0.749 mW, 2.1% |
 
-In release 1.1 the dose unit draws 2.85 mW under partial load, against
-3.51 mW before. The clock tree reaches the port registers after a mean of
-296 ps at SS in release 1.1 and 299 ps in the derivative, and the routed
-layouts have 56,009 and 60,820 standard cells without fill, decap and
-taps (sign-off and own reports).
+## Release 1.2
 
-## Release 1.1
+Release 1.2 is release 1.1, unchanged, together with the derivative
+`fec16` without spares: the frozen RTL with ECO 1's patch and a patch that
+sets `LANES` to 16 and names the top `fec16` (`fec16/`), laid out with the
+block's stage scripts and its own level settings, in an outline fixed at
+259.20 x 172.80 um (44,789.8 um2) in commit e1d07dd. It was rebuilt on
+commit 074aabf from an empty build folder in 104.7 minutes, with SIGNOFF
+PASS for release 1.0.1, ECO 1 and `fec16` (`runs/015-release-1.2.rst`,
+`doc/release_notes_1.2.rst`). Its `fec16` took 26.9 ps of setup slack,
+60,828 cells and 35.40, 9.56 and 0.776 mW on the three workloads.
 
 ## Release 1.1
 
@@ -117,6 +160,24 @@ of 34,441.3 um2 (commit ae08f93). An RTL change now comes as a patch in
 `eco/`, which make applies to a copy. The derivative's outline is fixed at
 259.20 x 172.80 um (44,789.8 um2) with a notch of 103.68 x 77.76 um and an
 L-shaped core of 35,799.1 um2 (commit e1d07dd).
+
+Closed in release 1.3:
+
+- The derivative with spares: 65 clusters, 715 spare gates and 130 ties
+  (1.17% of its standard cells), every row point within 23.9 um of each
+  function, tied low, fixed, dont-touch and off the scan nets, as its
+  floorplan check shows, and its whole sign-off (SIGNOFF PASS) and own
+  checks on the new layout, with its rows in `runs/signoff.csv` renewed.
+- ECO 2 in metal alone: SIGNOFF PASS with the frozen check against the
+  derivative's final layout (base layers, ports, pins, pin order, outline,
+  clock tree, and M1 but for the pin vias of the five touched nets), its
+  own checks (scan shift, four-state run, cell shares, power of the three
+  workloads equal to the derivative's, the spares after the change, hold
+  buffers and clock latency, equivalence of its final netlist with its
+  patched RTL), and a LEF equal to the derivative's.
+- The plan of the spares and of ECO 2 was reviewed with only the
+  requirements and the plan, and each fault has a fix or a reason and a
+  covering check or run (design review R27 to R35).
 
 Closed in release 1.2:
 
@@ -165,11 +226,20 @@ Open:
 - At 12 lanes the block takes 4,369 cycles a map, which meets the goal
   scaled to 16 lanes but not 3,600 cycles in absolute terms. The
   derivative `fec16` meets 3,600 cycles as measured (3,264).
-- In the derivative's sign-off control mutants 102 and 109 survive (90% of
-  control mutants caught, above the 70% bar). 109 changes the restore step
-  of the window's slot rings, whose value we expect is never read at 16
-  lanes, since every batch takes one whole segment slot that is loaded
-  again before its next batch. That is reasoning only, not a proof.
+- The mutant proofs work at unit boundaries: the step from the units to
+  the ports rests on the convolver's wiring, the units' gated clocks are
+  taken as one clock, both copies start equal at the first edge that
+  samples reset (for 109 the at most two edges before it are not
+  covered), and the mutant patches follow the sign-off's mutated netlist
+  but were not checked against it by a tool (`tests/mutants/README.md`). Sign-off still counts both
+  as survivors (90% of control mutants caught in `fec16` and `fec16_eco2`,
+  above the 70% bar), and the proofs do not run in `make signoff` or CI.
+- The derivative's spares hold no flops or clock gates, so a metal-only
+  change cannot add a register (specification, Known limits).
+- ECO 2's sign-off counts one cell added and four removed: sign-off counts
+  cells by their use, so the spare TIEHI that came into use and the four
+  tie cells left without loads count, although none moved, was resized or
+  left the layout (base layers unchanged).
 - Not run on the derivative, as on the block: gate-level simulation with
   delays, and ATPG.
 - No chip placer has been tried with the OVERLAP outline (`doc/integration.rst`,
@@ -183,10 +253,10 @@ Open:
   alone catches 93.3% of all mutants and 95% of those in control logic in
   release 1.0.1, and 90% and 90% in ECO 1's own draw, still above the bars.
   With both benches, control mutant 102 (a reset value of
-  `u_conv.u_sequencer.centre_tap_q`, which no port shows) survives at all
-  three levels in the release 1.2 run. The release 1.1 run had set it aside
-  for release 1.0.1, as the command does for a change that shows only when
-  a clock gate's test pin rises, so that analysis does not always finish.
+  `u_conv.u_sequencer.centre_tap_q`) survives in ECO 1, `fec16` and
+  `fec16_eco2` in the release 1.3 run, and the command set it aside for
+  release 1.0.1, as it does for a change that shows only in scan mode or
+  at a RAM's idle pins. The proof above shows that no port can see it.
 - In ECO 1, eight branches behind the new gates cannot be reached (the
   registers' own enables are always high when their gate lets a clock
   through), so branch coverage is 98.2%.
@@ -208,25 +278,32 @@ netlist. For the derivative `fec16` it runs the function checks of its
 configuration on its patched RTL (lock, design, bench), its synthesis and
 flow through detailed placement, the equivalence of its placed netlist with
 its patched RTL, early sign-off on its placed DEF and its floorplan and scan
-check. It took 12 minutes 0 seconds on 15 cores, run by `.ci/run` with an
-empty HOME on a clean clone of commit 705a078 (and 13 minutes 42 seconds on
-commit c72bc5a).
+check. For ECO 2 it runs the function checks of its configuration (lock,
+design, bench), its stage on the placed derivative without routing, and
+the equivalence of that netlist with ECO 2's patched RTL. It took 13 minutes
+32 seconds on 15 cores, run by `.ci/run` with an empty HOME on a clean
+clone of commit 21df15e, while the release run built its layouts on the
+same machine (12 minutes 0 seconds on commit 705a078 for release 1.2).
 
 `make signoff` rebuilds everything from a clean checkout to GDS and the
 hand-off views, release 1.0.1, then ECO 1 on its routed database, then the
-derivative `fec16`, and for each runs the whole sign-off and then the
-project's own checks (scan shift and four-state runs on the final netlist,
-cell shares, power on three workloads, the hold-buffer and clock latency
-reports, for release 1.0.1 and `fec16` the floorplan and scan check, for
-ECO 1 its power targets against release 1.0.1, and for ECO 1 and `fec16`
-the equivalence of the final netlist with the patched RTL). Synthesis and each layout stage depend on the content of
+derivative `fec16` with its spares, then ECO 2 on the derivative's routed
+database, and for each runs the whole sign-off and then the project's own
+checks (scan shift and four-state runs on the final netlist, cell shares,
+power on three workloads, the hold-buffer and clock latency reports, for
+release 1.0.1 and `fec16` the floorplan and scan check, for ECO 1 its power
+targets against release 1.0.1, for ECO 2 its power against `fec16` and the
+spares after the change, and for ECO 1, `fec16` and ECO 2 the equivalence
+of the final netlist with the patched RTL). Each level's own checks run
+beside the next level's sign-off. Synthesis and each layout stage depend on the content of
 their sources, not on their dates, so a new checkout over a kept build
 folder redoes only the stages whose inputs changed. `make help` lists the
 other targets.
 
 The project needs the installed sign-off command `signoff`, which judges
 the design against the limits in `signoff/fec.limits.toml`,
-`signoff/fec_eco1.limits.toml` and `signoff/fec16.limits.toml`, and the tools
+`signoff/fec_eco1.limits.toml`, `signoff/fec16.limits.toml` and
+`signoff/fec16_eco2.limits.toml`, and the tools
 named in `tools/README.rst`, which also says which tool runs each step.
 OpenROAD, OpenSTA, KLayout and Verilator are used as installed, and the ASAP7
 kit is read where it lies under `$FLOW_HOME/platforms/asap7`.
@@ -236,14 +313,14 @@ kit is read where it lies under `$FLOW_HOME/platforms/asap7`.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog of the block, one module per file, top `fec` (frozen) |
-| `eco/` | ECO 1's patches to the RTL and the clock gate checks, and its register name map |
+| `eco/` | ECO 1's patches to the RTL and the clock gate checks, and its register name map; ECO 2's revision patches and design description in `eco/eco2/` |
 | `fec16/` | The derivative's patches (16 lanes, top `fec16`, its testbench copy) and its design description |
 | `macros/` | Behavioural models of the three SRAM macros |
 | `tb/` | Self-checking testbench, twelve runs, and its clock gate checks |
 | `model/` | Bit-exact reference model and the case generator |
 | `tests/` | Generated cases, unit benches, scan and four-state benches |
 | `constraints/` | SDC of the `func` and `shift` modes |
-| `flow/` | Layout stages, one script each, from floorplan to GDS, the ECO 1 stage, and each derivative's settings in `flow/levels/` |
+| `flow/` | Layout stages, one script each, from floorplan to GDS, the spare stage, the ECO 1 and ECO 2 stages, and each derivative's settings in `flow/levels/` |
 | `scripts/` | Floorplan check, power and cell-share checks, feed points, cell counts, the kit's cell models, the constraint check and the equivalence job's netlist helpers |
 | `signoff/` | Sign-off configuration, the specification's limits |
 | `doc/` | Specification, interface, design review, integration notes |
