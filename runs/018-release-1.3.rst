@@ -116,4 +116,5 @@ part of ``make signoff``; they passed on commit 2c6a481, 13 of 13 in 14.5
 minutes, and their bad inputs were refused, 5 of 5 in 8.4 minutes. CI
 (``.ci/run`` with an empty HOME) passed on a clean clone of commit 21df15e
 in 13 minutes 32 seconds, while this run's layouts were being built on the
-same machine.
+same machine, and on commit 1b1ebfb, which records this run, in 15
+minutes 13 seconds with nothing else running.

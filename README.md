@@ -283,7 +283,9 @@ design, bench), its stage on the placed derivative without routing, and
 the equivalence of that netlist with ECO 2's patched RTL. It took 13 minutes
 32 seconds on 15 cores, run by `.ci/run` with an empty HOME on a clean
 clone of commit 21df15e, while the release run built its layouts on the
-same machine (12 minutes 0 seconds on commit 705a078 for release 1.2).
+same machine, and 15 minutes 13 seconds on a clean clone of commit
+1b1ebfb with nothing else running (12 minutes 0 seconds on commit 705a078
+for release 1.2).
 
 `make signoff` rebuilds everything from a clean checkout to GDS and the
 hand-off views, release 1.0.1, then ECO 1 on its routed database, then the
