@@ -1,7 +1,7 @@
-# Synthesis of the FEC block: gatesyn tools/synth.tcl [out=DIR] [lanes=N] [files=LIST] [top=NAME]
+# Synthesis of the FEC block: gatesyn tools/synth.tcl [out=DIR] [lanes=N] [files=LIST] [top=NAME] [sdc=FILE]
 
 set root [file normalize [file join [file dirname [info script]] ..]]
-set options [dict create out build/synth lanes "" files rtl/files.f top fec]
+set options [dict create out build/synth lanes "" files rtl/files.f top fec sdc constraints/fec_func.sdc]
 foreach word $argv {
   lassign [split $word =] key value
   if {![dict exists $options $key]} {
@@ -77,7 +77,7 @@ set_design_rules -same_polarity
 set_clock_gating -cells ICGx1_ASAP7_75t_L
 
 # Constraints of functional mode
-read_sdc -read_dir /opt/signoff [file join $root constraints fec_func.sdc]
+read_sdc -read_dir /opt/signoff [file join $root [dict get $options sdc]]
 
 # Build
 file delete -force $out/stages $out/hints
