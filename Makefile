@@ -17,6 +17,7 @@ include tools/views.mk
 include tools/eco.mk
 include tools/fec16.mk
 include tools/fec16_eco2.mk
+include tools/fec16_1g2.mk
 
 .PHONY: help ci cases model-test conv-test dose-test bench function eco-function early signoff own-checks
 

@@ -1,0 +1,25 @@
+# Setup paths of a stage's database at SS, for sorting by class
+# Environment: LEVEL, STAGE (database name), SLACK_MAX (ps), OUTPUT; TREE=1
+# times the built clock tree.
+
+set script_dir [file dirname [file normalize [info script]]]
+source $script_dir/../flow/settings.tcl
+
+set stage $::env(STAGE)
+set slack_max $::env(SLACK_MAX)
+read_libraries
+read_def $build_dir/$stage.def
+if {[info exists ::env(TREE)] && $::env(TREE) eq "1"} {
+  set ::clock_tree_built 1
+}
+read_sdc $sdc_file
+source $platform_dir/setRC.tcl
+if {[info exists ::env(TREE)] && $::env(TREE) eq "1"} {
+  set_wire_rc -clock -layer $clock_wire_layer
+}
+estimate_parasitics -placement
+
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_checks -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max $slack_max \
+  -fields {input_pin fanout} -digits 1 > $::env(OUTPUT)
