@@ -4,10 +4,13 @@ FEC block release 1.0
 Release 1.0 is the first hand-off of the FEC block to chip integration: a
 flat ASAP7 hard block at 1.0625 GHz (941 ps) with 12 convolver lanes, eight
 SRAM macros and an L-shaped outline of 254.34 x 169.56 um whose upper-right
-notch holds the short-range correction block. It was built from an empty
-build folder on commit eac4ac1, and the whole sign-off run on that build
-ended in SIGNOFF PASS, with every one of the project's own checks passing
-(run record "Release 1.0 sign-off"). The FEC block integration notes tell
+notch holds the short-range correction block. The RTL and the outline were
+frozen together in commit ae08f93: a bounding box of 43,125.9 um2 with a
+notch of 101.74 x 76.41 um, which leaves an L-shaped core of 34,441.3 um2.
+The release was built from an empty build folder on commit eac4ac1, and
+the whole sign-off run on that build ended in SIGNOFF PASS, with every one
+of the project's own checks passing (run record "Release 1.0 sign-off",
+run 10). The FEC block integration notes tell
 how to place, connect, time, power and test it.
 
 Hand-off set
@@ -62,8 +65,17 @@ Idle power, share of full (own check)          15%                 2.3%
 Static IR drop per rail                        3%                  1.09% VDD, 0.93% VSS
 DRC and router markers                         0                   0 and 0
 Coverage, lines and branches                   90%                 100% and 100%
-Mutants caught, all and control logic          85% and 70%         100% and 100%
+Mutants caught, all and control logic          85% and 70%         100% and 100%, 102 set aside
 =============================================  ==================  ==============================
+
+The run set one control mutant aside, mutant 102 (a reset value of the
+convolver sequencer's centre tap flags), and drew another in its place, so
+20 of 20 were caught. The sign-off command sets 102 aside in some runs and
+samples it in others, and where it is sampled it survives. The control
+figure of this configuration is therefore 100% or 95% (19 of 20), and the
+release 1.2 run read 95% (run record "Release 1.2 sign-off", run 22).
+Mutant 102 is proved unobservable at the boundaries of the convolver's
+units (FEC block specification, Known limits).
 
 Full-load power is 31.42 mW of standard cells, of which 11.87 mW is the
 clock tree. The SRAMs add about 25.9 mW in the own check, an estimate from

@@ -5,11 +5,27 @@ Release 1.1 is release 1.0.1 of the FEC block with ECO 1, which adds 24
 clock gates below the dose unit's gate so that, under partial load, the
 clock stops short of the register-level gates of every dose stage that
 takes no shot. Release 1.0.1 is release 1.0 with the router's own commands
-moved out of the layout scripts; its layout is that of release 1.0, byte
-for byte. Both were built from an
-empty build folder on commit dd13847, and both whole sign-off runs ended in
-SIGNOFF PASS, with every one of the project's own checks passing (run
+moved out of the layout scripts into hook procs in ``tools/``, and its
+layout is that of release 1.0, byte for byte (run record "Release 1.0.1:
+the router's own steps out of the layout scripts"). Both were built from an
+empty build folder on commit dd13847 with ``make signoff``, and both whole
+sign-off runs ended in SIGNOFF PASS with every figure matching
+``runs/signoff.csv`` (runs 18 and 19). Every one of the project's own checks
+passed, with ECO 1's partial-load goal listed as open in ``tb/pending`` (run
 record "Release 1.1 sign-off").
+
+The RTL is frozen, so ECO 1 is a patch to the RTL in ``eco/``, which make
+applies to a copy, and a script on release 1.0.1's routed database
+(``flow/eco1.tcl``), with a sign-off configuration of its own
+(``signoff/fec_eco1.toml``). ``make`` therefore still rebuilds release 1.0.1
+as it was (run record "ECO 1: stage gates in the dose unit").
+
+.. figure:: layout.png
+
+   The routed block of release 1.1 (``make doc/layout.png``). The four
+   tile-store SRAMs lie against the top edge, the map SRAMs and the
+   shot-queue register file at the inner corner, and the row-pass SRAM
+   against the right edge. The notch is at the upper right.
 
 What changed for the chip
 -------------------------
@@ -85,12 +101,46 @@ Coverage, lines and branches                   90%                 100% and 100%
 Mutants caught, all and control logic          85% and 70%         100% and 100%       100% and 95%
 =============================================  ==================  ==================  ==================
 
+Control mutant 102 (a reset value of the convolver sequencer's centre tap
+flags) survived in ECO 1. In release 1.0.1 the sign-off command set it
+aside and drew another mutant, so that column reads 100%. The command does
+not always do so. In the first release run, on commit 35fea98 (runs 16 and
+17), 102 survived at both levels, and where it survives release 1.0.1 reads
+95% (19 of 20), as in the release 1.2 run (run 22).
+
+Closed in this release
+----------------------
+
+* Both whole sign-off runs (SIGNOFF PASS), release 1.0.1 and ECO 1, with
+  function, coverage and mutants, equivalence, setup and hold in both modes
+  at SS and FF, clock, port, slew and capacitance checks, placement,
+  routing, DRC, LVS, grid and IR drop, and for ECO 1 the frozen check of
+  ports, pins, pin order, outline, placement and clock tree.
+* The layout scripts keep to OpenROAD's commands. The router's own steps
+  are hook procs in ``tools/router_steps.tcl``, and an inventory of the
+  layout scripts on commit 24ff0e7 found them nowhere else. The inventory
+  is kept as a record in the document Tools, and tests of the build scripts
+  are out of scope.
+* ECO 1 cuts partial load from 35.9% to 33.8% of full load, with full load
+  and idle not higher. Its netlist is proved equal to the patched RTL, the
+  locked testbench passes on it unchanged, and the patched clock gate checks
+  hold every new gate to its bounds (FEC block design review, R14 to R18).
+* ECO 1's hand-off views come from its database, and its LEF equals release
+  1.0.1's.
+* Everything closed in release 1.0 holds.
+
+CI (``.ci/run`` with an empty HOME) passed on a clean clone of commit
+d3d93b5 in 10 minutes 14 seconds.
+
 Known limits
 ------------
 
 * ECO 1 misses its own goal of 33% for partial load by 0.8 points. The
   45 flops of the dose unit that must see every cycle lie all over the unit,
-  so the rebuilt tree below its gate still draws 0.26 mW under partial load.
+  so the rebuilt tree below its gate still draws 0.26 mW under partial load,
+  more than the estimate allowed (FEC block specification, Estimate and
+  result). The miss stands in ``tb/pending`` as ``eco1_partial_share``, and
+  the limit of 40% holds.
 * Eight branches behind the new gates cannot be reached, because the
   registers' own enables are always high when their gate lets a clock
   through. Branch coverage of release 1.1 is 98.2%.

@@ -7,9 +7,17 @@ its layout and views are those of release 1.1. The derivative is the block
 with 16 lanes and ECO 1's stage gates in an outline of its own, and it
 takes 3,264 cycles a map as measured, within the goal of 3,600. Release
 1.2 was rebuilt from an empty build folder on commit 074aabf with ``make
-signoff``, and the whole sign-off runs of release 1.0.1, ECO 1 and the
-derivative all ended in SIGNOFF PASS with their recorded figures, and every
-own check passed (run record "Release 1.2 sign-off").
+signoff`` in 104.7 minutes, and the whole sign-off runs of release 1.0.1,
+ECO 1 and the derivative (runs 22 to 24) all ended in SIGNOFF PASS with
+their recorded figures, and every own check passed (run record "Release
+1.2 sign-off").
+
+The derivative is built from the frozen RTL with ECO 1's patch and a patch
+in ``fec16/`` that sets ``LANES`` to 16 and names the top ``fec16``. It is
+laid out with the block's stage scripts and its own level settings
+(``flow/levels/fec16.tcl``). Its outline was fixed in commit e1d07dd at
+259.20 x 172.80 um (44,789.8 um2), with a notch of 103.68 x 77.76 um and an
+L-shaped core of 35,799.1 um2.
 
 The FEC block integration notes, section The 16-lane derivative (fec16),
 tell how to place, connect, time, power and test the derivative.
@@ -100,6 +108,28 @@ block. The outline is 44,789.8 um2 against 43,125.9 um2. With the SRAMs the
 derivative's workload run takes 61.94 mW in the own check, and the sign-off
 command's power check reads 67.45 mW.
 
+Closed in this release
+----------------------
+
+* The derivative ``fec16``: its whole sign-off (SIGNOFF PASS) with 3,264
+  cycles a map at 16 lanes, setup and hold in both modes at SS and FF, and
+  every other check of the block's configuration, and its own checks (scan
+  shift through all 12 chains, four-state run, cell shares, power of the
+  three workloads, floorplan and scan check, hold buffers and clock
+  latency, equivalence of its final netlist with the patched RTL).
+* The derivative's plan was reviewed with only the requirements and the
+  plan, and each of its faults has a fix or a reason and a covering check
+  (FEC block design review, R19 to R26).
+* The derivative's hand-off views come from its database, with its own L
+  outline in its LEF, and read back with no fault.
+* ``tools/`` holds only the make includes, the synthesis script, the hooks,
+  the log excerpts and its README.
+* Release 1.0.1 and ECO 1 signed off again (SIGNOFF PASS), with the
+  checksums of their layouts unchanged.
+
+CI (``.ci/run`` with an empty HOME) passed on a clean clone of commit
+705a078, which records the release run, in 12 minutes 0 seconds.
+
 Known limits
 ------------
 
@@ -115,6 +145,10 @@ Known limits
   mutant 109 a constant bit in the window's shift of ``left_q``. By the main
   bench alone, which is what binds under ``--release``, 90.0% of all
   mutants and 85.0% of the control mutants are caught.
+* In this run the sign-off command sampled mutant 102 in release 1.0.1 as
+  well, where it survived, so release 1.0.1 read 95% of control mutants
+  (19 of 20, run 22) where the release 1.1 run, which set 102 aside, read
+  100%. Release 1.1 read 95% as before (run 23).
 * The block's limits hold for the derivative in the same way (release notes
   of release 1.0, Known limits). The SRAMs have a typical timing view only,
   the L reaches a chip placer only as OVERLAP rectangles, and
