@@ -52,7 +52,7 @@ endef
 
 $(eval $(call g12_rule,floorplan,floorplan,$(call content,$(G12_NETLIST))))
 $(eval $(call g12_rule,macros,macros,$(G12_LAYOUT)/floorplan.odb))
-$(eval $(call g12_rule,pins,pins,$(G12_LAYOUT)/macros.odb))
+$(eval $(call g12_rule,pins,pins,$(G12_LAYOUT)/macros.odb $(F16_LAYOUT)/pins.odb))
 $(eval $(call g12_rule,pdn,pdn,$(G12_LAYOUT)/pins.odb))
 $(eval $(call g12_rule,spares,spares,$(G12_LAYOUT)/pdn.odb))
 $(eval $(call g12_rule,scan_swap,scan_swap,$(G12_LAYOUT)/spares.odb))

@@ -40,6 +40,8 @@ $(E2_LAYOUT)/final.odb: $(call content,flow/eco2.tcl $(F16_SETTINGS) $(ROUTER_ST
 
 $(E2_LAYOUT)/final.def $(E2_LAYOUT)/final.v: $(E2_LAYOUT)/final.odb ;
 
+$(E2_LAYOUT)/place_eco2.def: $(E2_LAYOUT)/place_eco2.v ;
+
 $(E2_LAYOUT)/place_eco2.v: $(call content,flow/eco2.tcl $(F16_SETTINGS)) $(F16_LAYOUT)/place_detail.odb
 	@mkdir -p $(E2_LOGS)
 	LEVEL=fec16 E2_START=place_detail laypnr -exit flow/eco2.tcl > $(E2_LOGS)/eco2_place.log 2>&1 \

@@ -21,7 +21,9 @@ POWER_BENCH_LIST ?= tb/files.f
 # Flops start from a random state, as on silicon, so that no net stays unknown
 # once it is used.
 POWER_SEED ?= 1
-POWER_PERIOD_PS := 941
+POWER_PERIOD_PS ?= 941
+POWER_PERIOD_NS := $(shell printf '0.%03d' $(POWER_PERIOD_PS))
+POWER_SDC ?= constraints/fec_func.sdc
 POWER_RUNS := workload partial idle
 
 POWER_DIR := build/power
@@ -69,7 +71,7 @@ $(POWER_OUT)/sim.f: $(POWER_DIR)/cells/cells.f $(POWER_DESIGN) macros/files.f $(
 # Full run
 $(POWER_OUT)/%.probe.log: $(POWER_OUT)/sim.f scripts/power/fec_power_tb.sv $(shell cat $(POWER_BENCH_LIST) 2>/dev/null)
 	$(POPPY) sim -f $< --top fec_power_tb -nospecify -initreg random:$(POWER_SEED) --threads $(POWER_THREADS) \
-	  --build-threads $(POWER_THREADS) +test=$* +period_ns=0.941 > $@.new 2>&1 || { grep -v 'names an instance' $@.new | tail -n 20; exit 1; }
+	  --build-threads $(POWER_THREADS) +test=$* +period_ns=$(POWER_PERIOD_NS) > $@.new 2>&1 || { grep -v 'names an instance' $@.new | tail -n 20; exit 1; }
 	grep -q '^BENCH PASS' $@.new || { grep -v 'names an instance' $@.new | tail -n 20; exit 1; }
 	mv $@.new $@
 
@@ -78,13 +80,15 @@ $(POWER_OUT)/%.window: $(POWER_OUT)/%.probe.log scripts/power/window.py
 	mv $@.new $@
 
 # Windowed run
-# The bench's first rising edge is at 470 ps, so the edge of cycle N is at
-# 470 + (N - 1) * 941 ps; activity counts from 300 ps after it.
+# The bench's clock is low first for the period less its rounded-up high
+# phase (470 ps at 941), so the edge of cycle N is at that time plus N - 1
+# periods; activity counts from 300 ps after it.
+POWER_FIRST_EDGE_PS := $(shell echo $$(($(POWER_PERIOD_PS) - ($(POWER_PERIOD_PS) + 1) / 2)))
 $(POWER_OUT)/%.nets.saif: $(POWER_OUT)/%.window $(POWER_OUT)/sim.f
 	from=$$(cut -d' ' -f1 $<); to=$$(cut -d' ' -f2 $<); \
 	$(POPPY) sim -f $(POWER_OUT)/sim.f --top fec_power_tb -nospecify -initreg random:$(POWER_SEED) --threads $(POWER_THREADS) \
-	  --build-threads $(POWER_THREADS) +test=$* +period_ns=0.941 +window_from=$$from +window_to=$$to \
-	  --activity $@.new --activity-from $$((470 + ($$from - 1) * $(POWER_PERIOD_PS) + 300)) \
+	  --build-threads $(POWER_THREADS) +test=$* +period_ns=$(POWER_PERIOD_NS) +window_from=$$from +window_to=$$to \
+	  --activity $@.new --activity-from $$(($(POWER_FIRST_EDGE_PS) + ($$from - 1) * $(POWER_PERIOD_PS) + 300)) \
 	  --activity-scope fec_power_tb.bench.dut > $(POWER_OUT)/$*.sim.log 2>&1 \
 	  || { grep -v 'names an instance' $(POWER_OUT)/$*.sim.log | tail -n 20; exit 1; }
 	grep -q 'window closes at cycle' $(POWER_OUT)/$*.sim.log || { tail -n 20 $(POWER_OUT)/$*.sim.log; exit 1; }
@@ -93,8 +97,8 @@ $(POWER_OUT)/%.nets.saif: $(POWER_OUT)/%.window $(POWER_OUT)/sim.f
 $(POWER_OUT)/%.pins.saif: $(POWER_OUT)/%.nets.saif scripts/power/saif_pins.py
 	$(PYTHON) scripts/power/saif_pins.py $(POWER_OUT)/netlist.v $< $@ --scope fec_power_tb/bench/dut --top $(POWER_TOP)
 
-$(POWER_OUT)/%.power.txt: $(POWER_OUT)/%.pins.saif $(POWER_DESIGN) scripts/power/power.tcl constraints/fec_func.sdc
-	RUN=$* NETLIST=$(POWER_OUT)/netlist.v ACTIVITY=$< OUT=$(POWER_OUT) TOP=$(POWER_TOP) \
+$(POWER_OUT)/%.power.txt: $(POWER_OUT)/%.pins.saif $(POWER_DESIGN) scripts/power/power.tcl $(POWER_SDC)
+	RUN=$* SDC=$(POWER_SDC) NETLIST=$(POWER_OUT)/netlist.v ACTIVITY=$< OUT=$(POWER_OUT) TOP=$(POWER_TOP) \
 	  SPEF=$(if $(SPEF),$(POWER_OUT)/parasitics.spef) DEF=$(if $(POWER_DEF),$(POWER_OUT)/layout.def) \
 	  $(OPENROAD) -no_splash -threads $(POWER_THREADS) -exit scripts/power/power.tcl > $(POWER_OUT)/$*.power.log 2>&1 \
 	  || { grep -v STA-1212 $(POWER_OUT)/$*.power.log | tail -n 20; exit 1; }
@@ -102,7 +106,7 @@ $(POWER_OUT)/%.power.txt: $(POWER_OUT)/%.pins.saif $(POWER_DESIGN) scripts/power
 
 $(POWER_OUT)/power.txt: $(foreach run,$(POWER_RUNS),$(POWER_OUT)/$(run).power.txt) scripts/power/power_table.py \
   scripts/power/saif_pins.py
-	$(PYTHON) scripts/power/power_table.py $(POWER_OUT)
+	PERIOD_PS=$(POWER_PERIOD_PS) $(PYTHON) scripts/power/power_table.py $(POWER_OUT)
 
 .PRECIOUS: $(POWER_OUT)/%.probe.log $(POWER_OUT)/%.window $(POWER_OUT)/%.nets.saif $(POWER_OUT)/%.pins.saif \
   $(POWER_OUT)/%.power.txt
