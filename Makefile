@@ -38,9 +38,11 @@ help:
 	@echo "make f16-signoff the whole sign-off of fec16 and its own checks"
 	@echo "make e2-final    ECO 2 on the derivative's routed layout, in metal only, and e2-views its hand-off views"
 	@echo "make e2-signoff  the whole sign-off of ECO 2 and its own checks"
+	@echo "make g12-final   the 1.2 GHz grade fec16_1g2 to GDS in build/fec16_1g2, g12-views its views"
+	@echo "make g12-signoff the whole sign-off of the grade and its own checks"
 	@echo "make mutant-proofs  proofs that control mutants 102 and 109 cannot reach the ports (mutant-proofs-bad: bad inputs)"
-	@echo "make signoff     everything from a clean checkout to GDS, release 1.0.1, ECO 1, fec16 and ECO 2, each with the whole"
-	@echo "                 sign-off and the project's own checks"
+	@echo "make signoff     everything from a clean checkout to GDS, release 1.0.1, ECO 1, fec16, ECO 2 and fec16_1g2, each with the whole"
+	@echo "                 sign-off and the project's own checks, and the mutant proofs"
 	@echo "                 (SIGNOFF_FLAGS=--record writes the sign-off figures to runs/signoff.csv)"
 	@echo "make layout-reports  hold buffers and clock insertion delay of the final layout"
 
@@ -78,6 +80,29 @@ f16-function: f16-src
 f16-early: $(F16_LAYOUT)/place_detail.def
 	$(SIGNOFF) run signoff/fec16.toml --early $< -j $(SIGNOFF_JOBS) --out build/signoff/fec16_early
 
+# Constraints of ECO 1's synthesized netlist, which CI doesn't place
+eco-early: $(ECO_DIR)/synth/fec.v
+	$(SIGNOFF) run signoff/fec_eco1.toml --early $< -j $(SIGNOFF_JOBS) --out build/signoff/eco_early
+
+# Constraints and taps of ECO 2's change on the placed derivative
+e2-early: $(E2_LAYOUT)/place_eco2.def
+	$(SIGNOFF) run signoff/fec16_eco2.toml --early $< -j $(SIGNOFF_JOBS) --out build/signoff/fec16_eco2_early
+
+# Function checks of the 1.2 GHz grade's configuration on its patched RTL
+g12-function: g12-src
+	$(SIGNOFF) run signoff/fec16_1g2.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/fec16_1g2_function
+
+# Constraints and taps of the grade's placed layout
+g12-early: $(G12_LAYOUT)/place_detail.def
+	$(SIGNOFF) run signoff/fec16_1g2.toml --early $< -j $(SIGNOFF_JOBS) --out build/signoff/fec16_1g2_early
+
+# The grade's floorplan and scan check, with the derivative's outline, pins
+# and macro places
+g12-check-floorplan: $(G12_LAYOUT)/place_detail.odb $(F16_LAYOUT)/place_detail.odb
+	LEVEL=fec16_1g2 REFERENCE_DEF=$(F16_LAYOUT)/place_detail.def $(OPENROAD) -exit scripts/check_floorplan.tcl
+
+.PHONY: eco-early e2-early g12-function g12-early g12-check-floorplan
+
 # Proofs that control mutants 102 and 109, which survive the sign-off
 # benches, cannot reach the ports, and the same checks on inputs they must
 # refuse
@@ -96,7 +121,8 @@ f16-check-floorplan: $(F16_LAYOUT)/place_detail.odb
 	LEVEL=fec16 $(OPENROAD) -exit scripts/check_floorplan.tcl
 
 ci: model-test conv-test dose-test function eco-function place eq-place early check_floorplan scan-test xprop-test \
-  f16-function f16-place f16-eq-place f16-early f16-check-floorplan e2-function e2-place e2-eq-place
+  eco-early f16-function f16-place f16-eq-place f16-early f16-check-floorplan e2-function e2-place e2-eq-place e2-early \
+  g12-function g12-place g12-eq-place g12-early g12-check-floorplan
 
 # Whole sign-off and the project's own checks on the final layout
 # Every check runs, and the target fails at the end if any of them failed.
@@ -105,7 +131,7 @@ ci: model-test conv-test dose-test function eco-function place eq-place early ch
 FINAL_NETLIST := $(LAYOUT_DIR)/final.v
 SIGNOFF_OUT := build/signoff/fec
 
-signoff: final views eco-final eco-views f16-final f16-views e2-final e2-views
+signoff: final views eco-final eco-views f16-final f16-views e2-final e2-views g12-final g12-views
 	@mkdir -p build/own_checks
 	status=0; \
 	own() { $(MAKE) --no-print-directory $$1 > build/own_checks/$$1.log 2>&1; echo $$? > build/own_checks/$$1.status; }; \
@@ -120,7 +146,13 @@ signoff: final views eco-final eco-views f16-final f16-views e2-final e2-views
 	own f16-own-checks & \
 	$(SIGNOFF) run signoff/fec16_eco2.toml -j 8 $(SIGNOFF_FLAGS) --out $(E2_SIGNOFF_OUT) || status=1; \
 	collect f16-own-checks; \
-	own e2-own-checks; collect e2-own-checks; \
+	own e2-own-checks & \
+	$(SIGNOFF) run signoff/fec16_1g2.toml -j 8 $(SIGNOFF_FLAGS) --out $(G12_SIGNOFF_OUT) || status=1; \
+	collect e2-own-checks; \
+	own g12-own-checks & \
+	own mutant-proofs; collect g12-own-checks; \
+	cat build/own_checks/mutant-proofs.log; \
+	test "$$(cat build/own_checks/mutant-proofs.status)" = 0 || { echo "mutant-proofs failed"; status=1; }; \
 	exit $$status
 
 own-checks: final
@@ -272,3 +304,40 @@ e2-layout-reports: e2-final
 	  OUTPUT=$(E2_LAYOUT)/reports/clock_latency.txt $(OPENROAD) -no_init -exit scripts/clock_latency.tcl \
 	  > $(E2_LOGS)/clock_latency.log 2>&1 || { tail -n 20 $(E2_LOGS)/clock_latency.log; exit 1; }
 	head -n 12 $(E2_LAYOUT)/reports/clock_latency.txt
+
+# The grade's own checks: those of the derivative at 833 ps, its floorplan
+# held to the derivative's outline, pins and macro places, and the
+# equivalence of its final netlist with the patched RTL
+G12_FINAL_NETLIST := $(G12_LAYOUT)/final.v
+
+g12-own-checks: g12-final
+	status=0; \
+	$(MAKE) --no-print-directory scan-test GATE_NETLIST=$(G12_FINAL_NETLIST) GATE_TOP=fec16 SCAN_DIR=build/verif/scan_fec16_1g2 || status=1; \
+	$(MAKE) --no-print-directory xprop-test GATE_NETLIST=$(G12_FINAL_NETLIST) GATE_TOP=fec16 XPROP_DIR=build/verif/xprop_fec16_1g2 || status=1; \
+	$(MAKE) --no-print-directory cell-shares NETLIST=$(G12_FINAL_NETLIST) || status=1; \
+	$(MAKE) --no-print-directory power NETLIST=$(G12_FINAL_NETLIST) SPEF=$(wildcard $(G12_SIGNOFF_OUT)/parasitics/TT.spef) \
+	  POWER_DIR=$(G12)/power POWER_TOP=fec16 POWER_BENCH_LIST=$(G12)/bench.f POWER_PERIOD_PS=833 POWER_SDC=$(G12_SDC) || status=1; \
+	$(MAKE) --no-print-directory g12-check-floorplan || status=1; \
+	$(MAKE) --no-print-directory g12-layout-reports || status=1; \
+	$(MAKE) --no-print-directory g12-eq-final || status=1; \
+	exit $$status
+
+.PHONY: g12-own-checks g12-signoff g12-layout-reports
+g12-signoff: g12-final g12-views
+	status=0; \
+	$(SIGNOFF) run signoff/fec16_1g2.toml -j 8 $(SIGNOFF_FLAGS) --out $(G12_SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory g12-own-checks || status=1; \
+	exit $$status
+
+g12-layout-reports: g12-final
+	@mkdir -p $(G12_LAYOUT)/reports
+	$(PYTHON) scripts/hold_buffers.py $(G12_FINAL_NETLIST) | tee $(G12_LAYOUT)/reports/hold_buffers.txt
+	test -r $(G12_SIGNOFF_OUT)/parasitics/SS.spef || { echo "g12-layout-reports: no SS parasitics from sign-off"; exit 1; }
+	LEVEL=fec16_1g2 SPEF=$(G12_SIGNOFF_OUT)/parasitics/SS.spef $(OPENROAD) -no_init -exit scripts/clock_latency.tcl \
+	  > $(G12_LOGS)/clock_latency.log 2>&1 || { tail -n 20 $(G12_LOGS)/clock_latency.log; exit 1; }
+	head -n 12 $(G12_LAYOUT)/reports/clock_latency.txt
+
+# Small picture of the routed grade for the README
+doc/fec16_1g2_layout.png: flow/picture.tcl $(G12_LAYOUT)/final.def
+	LEVEL=fec16_1g2 STAGE=final IMAGE=$@ WIDTH=720 QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/picture.tcl \
+	  > $(G12_LOGS)/readme_picture.log 2>&1 || { tail -n 30 $(G12_LOGS)/readme_picture.log; exit 1; }

@@ -160,6 +160,7 @@ puts "base layers: [llength $cells_after] cells, none added, removed, moved or r
 
 if {$start ne "final"} {
   write_verilog $build_dir/place_eco2.v
+  write_def $build_dir/place_eco2.def
   puts "after ECO 2 on $start\n[llength $changes] flops rewired"
   exit 0
 }

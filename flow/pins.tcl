@@ -63,35 +63,74 @@ proc put_pins {ports layer_name edge_x low high} {
   }
 }
 
-# Ingress
-# The record's control bits sit at the middle of the edge, the payload
-# in bit order around them.
-set bits {}
-foreach bterm [$block getBTerms] {
-  if {[regexp {^in_data\[(\d+)\]$} [$bterm getName] -> bit]} {
-    lappend bits $bit
+# Pins of a reference layout
+# A level that must take another's place copies each signal pin's layer,
+# shape and place from that layout's pin stage.
+proc copy_pins {def_file} {
+  global block
+  set handle [open $def_file]
+  set text [read $handle]
+  close $handle
+  if {![regexp {\nPINS \d+ ;(.*?)\nEND PINS} $text -> pin_text]} {
+    error "no PINS section in $def_file"
   }
-}
-set ingress [lmap bit [lsort -integer $bits] {string cat in_data\[ $bit \]}]
-set middle [expr {[llength $ingress] / 2}]
-set ingress [linsert $ingress $middle in_valid in_ready {in_kind[0]} {in_kind[1]} in_last]
-put_pins $ingress $pin_layer_horizontal $notch_x [expr {$notch_y + 2 * $core_margin}] [expr {$die_height - 2 * $core_margin}]
-
-# Clock, reset and scan
-# Each chain's input and output stand together, in chain order from the
-# bottom, with the clock, reset and scan enable at the middle.
-set left_ports {}
-for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
-  if {$chain == $scan_chain_count / 2} {
-    lappend left_ports core_rst_n core_clk scan_en
+  set copied 0
+  foreach entry [lrange [split [regsub -all -line {^\s*- } $pin_text \x01] \x01] 1 end] {
+    if {[regexp {USE (POWER|GROUND)} $entry]} {
+      continue
+    }
+    if {![regexp {^(\S+) .*\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \).*\+ PLACED \( (-?\d+) (-?\d+) \) N\M} \
+          $entry -> name layer x0 y0 x1 y1 x y]} {
+      error "pin entry not understood in $def_file: [string range $entry 0 80]"
+    }
+    if {[$block findBTerm $name] eq "NULL"} {
+      error "reference pin $name is not a port of this design"
+    }
+    place_pin -pin_name $name -layer $layer \
+      -location [list [microns [expr {$x + ($x0 + $x1) / 2}]] [microns [expr {$y + ($y0 + $y1) / 2}]]] \
+      -pin_size [list [microns [expr {$x1 - $x0}]] [microns [expr {$y1 - $y0}]]]
+    incr copied
   }
-  lappend left_ports scan_in\[$chain\] scan_out\[$chain\]
+  set ports [llength [lsearch -all -inline -not -regexp [lmap bterm [$block getBTerms] {$bterm getSigType}] {POWER|GROUND}]]
+  if {$copied != $ports} {
+    error "$copied pins copied from $def_file for $ports signal ports"
+  }
+  puts "copied $copied pin places from $def_file"
 }
-put_pins $left_ports $pin_layer_horizontal 0 [expr {2 * $core_margin}] $left_top
 
-# Egress
-set_io_pin_constraint -pin_names [get_ports out_*] \
-  -region bottom:[format %.3f [expr {$notch_x + 2 * $core_margin}]]-[format %.3f $bottom_right]
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+if {$pin_reference ne ""} {
+  copy_pins $pin_reference
+} else {
+  # Ingress
+  # The record's control bits sit at the middle of the edge, the payload
+  # in bit order around them.
+  set bits {}
+  foreach bterm [$block getBTerms] {
+    if {[regexp {^in_data\[(\d+)\]$} [$bterm getName] -> bit]} {
+      lappend bits $bit
+    }
+  }
+  set ingress [lmap bit [lsort -integer $bits] {string cat in_data\[ $bit \]}]
+  set middle [expr {[llength $ingress] / 2}]
+  set ingress [linsert $ingress $middle in_valid in_ready {in_kind[0]} {in_kind[1]} in_last]
+  put_pins $ingress $pin_layer_horizontal $notch_x [expr {$notch_y + 2 * $core_margin}] [expr {$die_height - 2 * $core_margin}]
+
+  # Clock, reset and scan
+  # Each chain's input and output stand together, in chain order from the
+  # bottom, with the clock, reset and scan enable at the middle.
+  set left_ports {}
+  for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+    if {$chain == $scan_chain_count / 2} {
+      lappend left_ports core_rst_n core_clk scan_en
+    }
+    lappend left_ports scan_in\[$chain\] scan_out\[$chain\]
+  }
+  put_pins $left_ports $pin_layer_horizontal 0 [expr {2 * $core_margin}] $left_top
+
+  # Egress
+  set_io_pin_constraint -pin_names [get_ports out_*] \
+    -region bottom:[format %.3f [expr {$notch_x + 2 * $core_margin}]]-[format %.3f $bottom_right]
+  place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+}
 
 write_stage pins

@@ -171,6 +171,11 @@ set top_routing_layer M7
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
 
+# Pins
+# A level that takes another's place in the chip names that layout's pin
+# stage DEF, and its pins are copied from it.
+set pin_reference {}
+
 # Spare cells
 # Clusters of spare gates on a grid, for fixes in metal alone. The block has
 # none; a level that keeps them names each function's master and count, the

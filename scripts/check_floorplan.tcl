@@ -803,6 +803,59 @@ if {[llength $spare_cluster] > 0} {
     [join [lrange $place_faults 0 4] {; }] : "$fixed spare cells fixed, cells and tie nets dont_touch"}]
 }
 
+# Same outline, pins and macros as a reference layout
+# A grade that must drop into its derivative's place gives that layout's
+# DEF in REFERENCE_DEF: the die, every pin's layer, shape and place, and
+# every macro's place and orientation must equal it.
+proc def_floorplan {file} {
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  regexp {\n\s*DIEAREA([^;]*);} $text -> die
+  set pins [dict create]
+  regexp {\nPINS \d+ ;(.*?)\nEND PINS} $text -> pin_text
+  foreach entry [lrange [split [regsub -all -line {^\s*- } $pin_text \x01] \x01] 1 end] {
+    if {[regexp {^\s*(\S+)\s} $entry -> name] && ![regexp {USE (POWER|GROUND)} $entry]} {
+      set shape [regexp -all -inline {\+ (?:LAYER|PLACED|FIXED) [^+;]*} $entry]
+      dict set pins $name [string map {"\n" " "} [regsub -all {\s+} [join $shape] { }]]
+    }
+  }
+  set macros [dict create]
+  foreach {line name master place} [regexp -all -inline -line {^\s*- (\S+) (fake\S+) \+ (\S+ \( [-\d]+ [-\d]+ \) \S+)} $text] {
+    dict set macros $name "$master $place"
+  }
+  return [list [string trim $die] $pins $macros]
+}
+
+if {[info exists ::env(REFERENCE_DEF)]} {
+  lassign [def_floorplan $def_file] die pins macros
+  lassign [def_floorplan $::env(REFERENCE_DEF)] reference_die reference_pins reference_macros
+  set reference_name [file tail [file dirname [file dirname $::env(REFERENCE_DEF)]]]
+  verdict same_outline [expr {$die eq $reference_die && $die ne ""}] "die $die, $reference_name: $reference_die"
+
+  set differing {}
+  foreach name [lsort -unique [concat [dict keys $pins] [dict keys $reference_pins]]] {
+    if {![dict exists $pins $name] || ![dict exists $reference_pins $name] ||
+        [dict get $pins $name] ne [dict get $reference_pins $name]} {
+      lappend differing $name
+    }
+  }
+  verdict same_pins [expr {[llength $differing] == 0 && [dict size $pins] > 0}] [expr {[llength $differing] ?
+    "differ from $reference_name: [join [lrange $differing 0 9] {, }]" :
+    "[dict size $pins] signal pins on the layers, sides, order and places of $reference_name"}]
+
+  set differing {}
+  foreach name [lsort -unique [concat [dict keys $macros] [dict keys $reference_macros]]] {
+    if {![dict exists $macros $name] || ![dict exists $reference_macros $name] ||
+        [dict get $macros $name] ne [dict get $reference_macros $name]} {
+      lappend differing $name
+    }
+  }
+  verdict same_macros [expr {[llength $differing] == 0 && [dict size $macros] > 0}] [expr {[llength $differing] ?
+    "differ from $reference_name: [join [lrange $differing 0 3] {, }]" :
+    "[dict size $macros] macros at the places and orientations of $reference_name"}]
+}
+
 # Flow settings
 set settings_ok [expr {$macro_halo >= $halo_target && $tile_channel >= $tile_channel_target &&
                        $scan_chain_count == $chain_target && $outline_aspect == $aspect_target &&

@@ -19,7 +19,7 @@ read_libraries
 read_def $def_file
 read_spef $::env(SPEF)
 set ::clock_tree_built 1
-read_sdc $project_dir/constraints/fec_func.sdc
+read_sdc $sdc_file
 
 proc rise_arrival {pin} {
   set value [get_property $pin arrival_max_rise]

@@ -15,3 +15,9 @@ if {![info exists ::env(SDC)]} {
   set sdc_file $project_dir/constraints/fec16_1g2_func.sdc
 }
 dict set mode_sdc_files func $project_dir/constraints/fec16_1g2_func.sdc
+
+# Pins
+# The derivative's egress pins are spread by the pin placer, whose result
+# follows the netlist, so the grade copies every pin from the derivative's
+# pin stage to keep its places.
+set pin_reference $project_dir/build/fec16/layout/pins.def

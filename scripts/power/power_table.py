@@ -12,7 +12,7 @@ from saif_pins import read_netlist  # noqa: E402
 RUNS = ("workload", "partial", "idle")
 TARGETS = {"partial": 40.0, "idle": 15.0}
 COVERAGE_LIMIT = 95.0
-PERIOD_PS = 941
+PERIOD_PS = int(os.environ.get("PERIOD_PS", "941"))
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "L", "H", "rd_out", "rdata_out"}
 MILLIWATT = 1.0e3
 CLOCK_PORT = "core_clk"
