@@ -24,10 +24,16 @@ conv_untouched() {
   ! grep -l '^+++ b/rtl/fec_conv' "$@"
 }
 
+# Every check gives one verdict line: PASS|FAIL NAME SOLVER SECONDS, then the outcome
+checks=0
 failed=0
+started=$(date +%s)
+verdict() {
+  printf '%-4s %-32s %-10s %5s s  %s\n' "$@" | tee -a $log
+  [ "$1" = PASS ] || failed=$((failed + 1))
+}
 fail() {
-  echo "FAIL $*" | tee -a $log
-  failed=$((failed + 1))
+  verdict FAIL "$1" none 0 "$2"
 }
 
 # RTL copy with one patch applied: variant NAME
@@ -52,7 +58,7 @@ unit() {
     opt_clean
     rename $module $name
     $([ $expose = 1 ] && echo expose -dff)
-    write_rtlil $build/units/$output.il" > /dev/null || fail "elaboration of $output"
+    write_rtlil $build/units/$output.il" > /dev/null || fail unit_$output "elaboration failed"
 }
 
 # A check's netlist and its run: check NAME SBY TASK EXPECTED TOP CHPARAM SHARE UNITS... -- WRAPPERS...
@@ -64,6 +70,10 @@ unit() {
 check() {
   name=$1 sby=$2 task=$3 expected=$4 top=$5 chparam=$6 share=$7
   shift 7
+  checks=$((checks + 1))
+  began=$(date +%s)
+  solver=$(sed -n '/^\[engines\]/{n;s/ /\//g;p;q}' $here/$sby.sby)
+  solver=${solver:-none}
   reads=""
   while [ "$1" != "--" ]; do
     reads="$reads read_rtlil $build/units/$1.il;"
@@ -81,29 +91,28 @@ check() {
     proc
     flatten
     opt_clean
-    write_rtlil $dir/miter.il" > /dev/null || { fail "$name: miter"; return; }
+    write_rtlil $dir/miter.il" > /dev/null \
+    || { verdict FAIL $name $solver $(($(date +%s) - began)) "miter not built"; return; }
   if [ "$share" = none ]; then
     cp $dir/miter.il $dir/design.il
   else
     (set -f; python3 $here/share_init.py $dir/miter.il $dir/design.il ${share#start} > $dir/share.log) \
-      || { fail "$name: pairing"; return; }
+      || { verdict FAIL $name $solver $(($(date +%s) - began)) "registers not paired"; return; }
   fi
   cp $here/$sby.sby $dir/
-  began=$(date +%s)
   (cd $dir && sby -f $sby.sby $task > sby.log 2>&1)
   status=$(cut -d ' ' -f 1 $dir/${sby}_$task/status 2>/dev/null)
-  seconds=$(($(date +%s) - began))
-  line=$(printf '%-32s %-8s %-8s %4d s' $name "${status:-none}" "($expected)" $seconds)
+  outcome="${status:-none}, expected $expected"
   if [ "${status:-none}" = "$expected" ]; then
-    echo "pass $line" | tee -a $log
+    verdict PASS $name $solver $(($(date +%s) - began)) "$outcome"
   else
-    fail "$line"
+    verdict FAIL $name $solver $(($(date +%s) - began)) "$outcome"
   fi
 }
 
 # Sources and the units of both modes
 if ! conv_untouched eco/*.patch fec16/*.patch; then
-  fail "a level patch reaches the convolver"
+  fail conv_untouched "a level patch reaches the convolver"
 fi
 for level in fec fec16; do
   unit sequencer_rtl_$level fec_conv_sequencer gold_sequencer 0 "$(level_params $level)" rtl/fec_conv_sequencer.sv
@@ -171,10 +180,11 @@ case $mode in
       $build/src/bad_centre_tap/rtl/fec_conv_sequencer.sv
     unit window_bad_restore fec_conv_window mutant_window 1 "" $build/src/bad_restore/rtl/fec_conv_window.sv
 
+    checks=$((checks + 1))
     if conv_untouched $here/mutant109.patch > /dev/null; then
-      fail "conv_untouched: passes a patch of the window"
+      fail conv_untouched "passes a patch of the window"
     else
-      echo "pass conv_untouched refuses a patch of the window" | tee -a $log
+      verdict PASS conv_untouched none 0 "refuses a patch of the window"
     fi
     check bad_centre_tap_fec16_sequencer sequencer trace FAIL sequencer_miter \
       "-set LANES 16 -set GROUPS 4 -set OFFSET_COUNT 1" "$sequencer_share" \
@@ -194,5 +204,5 @@ case $mode in
     ;;
 esac
 
-echo "mutant checks ($mode): $failed failed" | tee -a $log
+echo "mutant checks ($mode): $checks checks, $failed failed, $(($(date +%s) - started)) s" | tee -a $log
 [ $failed -eq 0 ]
