@@ -90,9 +90,10 @@ signoff/fec16_1g2.sources.toml: $(call content,scripts/power_sources.tcl) $(G12_
 	LEVEL=fec16_1g2 $(OPENROAD) -exit scripts/power_sources.tcl > $(G12_LOGS)/power_sources.log 2>&1 \
 	  || { tail -n 30 $(G12_LOGS)/power_sources.log; exit 1; }
 
-# Hand-off views, each set in a session of its own
-G12_VIEW_FILES := $(addprefix $(G12_VIEWS)/,fec16.v fec16.lef fec16_tech.lef fec16_SS.spef fec16_FF.spef \
-  fec16_func.sdc fec16_shift.sdc fec16_SS.lib fec16_FF.lib)
+# Hand-off views, each set in a session of its own. They carry the grade's
+# name, and the GDS of the views has it as its top cell.
+G12_VIEW_FILES := $(addprefix $(G12_VIEWS)/,fec16_1g2.v fec16_1g2.lef fec16_1g2_tech.lef fec16_1g2_SS.spef \
+  fec16_1g2_FF.spef fec16_1g2_func.sdc fec16_1g2_shift.sdc fec16_1g2_SS.lib fec16_1g2_FF.lib fec16_1g2.gds)
 
 define g12_views_run
 	@mkdir -p $(G12_VIEWS)/logs
@@ -101,24 +102,33 @@ define g12_views_run
 	@! grep -E "STA-0(3[0-9][0-9]|4[67][0-9]).* (not found|does nothing)" $(G12_VIEWS)/logs/$(1).log
 endef
 
-$(G12_VIEWS)/fec16.v $(G12_VIEWS)/fec16.lef $(G12_VIEWS)/fec16_tech.lef $(G12_VIEWS)/fec16_SS.spef $(G12_VIEWS)/fec16_FF.spef &: \
-    $(VIEWS_SCRIPT) $(G12_SETTINGS) $(G12_LAYOUT)/final.odb
+$(G12_VIEWS)/fec16_1g2.v $(G12_VIEWS)/fec16_1g2.lef $(G12_VIEWS)/fec16_1g2_tech.lef $(G12_VIEWS)/fec16_1g2_SS.spef \
+    $(G12_VIEWS)/fec16_1g2_FF.spef &: $(VIEWS_SCRIPT) $(G12_SETTINGS) $(G12_LAYOUT)/final.odb
 	$(call g12_views_run,layout,)
 
-$(G12_VIEWS)/fec16_func.sdc: $(VIEWS_SCRIPT) $(G12_SETTINGS) $(G12_SDC) $(G12_VIEWS)/fec16_SS.spef
+$(G12_VIEWS)/fec16_1g2_func.sdc: $(VIEWS_SCRIPT) $(G12_SETTINGS) $(G12_SDC) $(G12_VIEWS)/fec16_1g2_SS.spef
 	$(call g12_views_run,func,MODE=func)
 
-$(G12_VIEWS)/fec16_shift.sdc: $(VIEWS_SCRIPT) $(G12_SETTINGS) constraints/fec_shift.sdc $(G12_VIEWS)/fec16_SS.spef
+$(G12_VIEWS)/fec16_1g2_shift.sdc: $(VIEWS_SCRIPT) $(G12_SETTINGS) constraints/fec_shift.sdc $(G12_VIEWS)/fec16_1g2_SS.spef
 	$(call g12_views_run,shift,MODE=shift)
 
-$(G12_VIEWS)/fec16_%.lib: $(VIEWS_SCRIPT) $(G12_SETTINGS) $(G12_SDC) $(G12_VIEWS)/fec16_%.spef
+$(G12_VIEWS)/fec16_1g2_%.lib: $(VIEWS_SCRIPT) $(G12_SETTINGS) $(G12_SDC) $(G12_VIEWS)/fec16_1g2_%.spef
 	$(call g12_views_run,$*,CORNER=$*)
 
-$(G12_VIEWS)/logs/check.log: scripts/check_views.tcl $(G12_VIEW_FILES) $(G12_LAYOUT)/final.def
+$(G12_VIEWS)/fec16_1g2.gds: $(call content,flow/gds.py) $(G12_LAYOUT)/final.def
+	@mkdir -p $(G12_VIEWS)/logs
+	$(KLAYOUT) -zz -r flow/gds.py -rd def_file=$(G12_LAYOUT)/final.def -rd gds_file=$@ -rd top_name=fec16 \
+	  -rd cell_name=fec16_1g2 > $(G12_VIEWS)/logs/gds.log 2>&1 || { tail -n 30 $(G12_VIEWS)/logs/gds.log; exit 1; }
+
+# Read back, and held to the derivative's LEF: the same outline and pins
+$(G12_VIEWS)/logs/check.log: scripts/check_views.tcl scripts/compare_lef.py $(G12_VIEW_FILES) $(F16_VIEWS)/fec16.lef \
+    $(G12_LAYOUT)/final.def
 	LEVEL=fec16_1g2 $(OPENROAD) -no_init -exit scripts/check_views.tcl > $@.part 2>&1 \
 	  || { grep -E "^(pass|FAIL)|check_views|Error" $@.part; exit 1; }
+	$(PYTHON) scripts/compare_lef.py $(F16_VIEWS)/fec16.lef $(G12_VIEWS)/fec16_1g2.lef >> $@.part \
+	  || { grep -E "^(pass|FAIL)|check_views|compare_lef|Error" $@.part; exit 1; }
 	mv $@.part $@
-	grep -E "^(pass|FAIL)|check_views" $@
+	grep -E "^(pass|FAIL)|check_views|compare_lef" $@
 
 # Equivalence of the placed and the final netlist with the patched RTL
 g12-eq-place: $(G12_LAYOUT)/place_detail.v $(G12_NETLIST)
