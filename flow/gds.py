@@ -1,6 +1,6 @@
 # GDS of the routed block from its DEF and the kit's cell layouts (KLayout)
 #
-# klayout -zz -r flow/gds.py -rd def_file=DEF -rd gds_file=GDS [-rd top_name=TOP]
+# klayout -zz -r flow/gds.py -rd def_file=DEF -rd gds_file=GDS [-rd top_name=TOP] [-rd cell_name=NAME]
 
 import os
 import re
@@ -14,6 +14,12 @@ try:
     top_name
 except NameError:
     top_name = "fec"
+
+# The top cell takes the DEF's design name unless a view names it
+try:
+    cell_name
+except NameError:
+    cell_name = top_name
 
 # The SRAM macros have no layout in the kit, so they stay as empty cells
 # that the checks treat as black boxes.
@@ -53,7 +59,7 @@ for path in cell_layouts:
 # The top cell's tree alone, without the kit's unused cells
 result = pya.Layout()
 result.dbu = layout.dbu
-result_top = result.create_cell(top_name)
+result_top = result.create_cell(cell_name)
 result_top.copy_tree(top)
 
 errors = 0

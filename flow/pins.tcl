@@ -79,8 +79,8 @@ proc copy_pins {def_file} {
     if {[regexp {USE (POWER|GROUND)} $entry]} {
       continue
     }
-    if {![regexp {^(\S+) .*\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \).*\+ PLACED \( (-?\d+) (-?\d+) \) N\M} \
-          $entry -> name layer x0 y0 x1 y1 x y]} {
+    if {![regexp {^(\S+) .*\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \).*\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) N\M} \
+          $entry -> name layer x0 y0 x1 y1 status x y]} {
       error "pin entry not understood in $def_file: [string range $entry 0 80]"
     }
     if {[$block findBTerm $name] eq "NULL"} {
@@ -89,6 +89,10 @@ proc copy_pins {def_file} {
     place_pin -pin_name $name -layer $layer \
       -location [list [microns [expr {$x + ($x0 + $x1) / 2}]] [microns [expr {$y + ($y0 + $y1) / 2}]]] \
       -pin_size [list [microns [expr {$x1 - $x0}]] [microns [expr {$y1 - $y0}]]]
+    # The database calls the DEF's FIXED status FIRM.
+    foreach bpin [[$block findBTerm $name] getBPins] {
+      $bpin setPlacementStatus [string map {FIXED FIRM} $status]
+    }
     incr copied
   }
   set ports [llength [lsearch -all -inline -not -regexp [lmap bterm [$block getBTerms] {$bterm getSigType}] {POWER|GROUND}]]

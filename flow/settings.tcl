@@ -176,6 +176,10 @@ set pin_layer_vertical M5
 # stage DEF, and its pins are copied from it.
 set pin_reference {}
 
+# Views
+# The hand-off views carry the top's name unless a level gives its own.
+set view_name {}
+
 # Spare cells
 # Clusters of spare gates on a grid, for fixes in metal alone. The block has
 # none; a level that keeps them names each function's master and count, the

@@ -13,6 +13,9 @@ if {[info exists ::env(VIEWS)]} {
 }
 set work_dir $views_dir/work
 file mkdir $views_dir $work_dir
+if {$view_name eq ""} {
+  set view_name $top
+}
 
 # Each run writes one set of views in a session of its own: without CORNER
 # or MODE the netlist, abstract and parasitics, with MODE that mode's
@@ -161,7 +164,10 @@ proc write_file {name text} {
 if {$corner eq "" && $mode eq ""} {
 
   # Netlist
-  write_verilog $views_dir/$top.v
+  write_verilog $work_dir/$top.v
+  set text [read_file $work_dir/$top.v]
+  regsub -line "^module $top " $text "module $view_name " text
+  write_file $views_dir/$view_name.v $text
 
   # Outline
   # The L as its edges, and as rectangles between the heights of its corners
@@ -225,7 +231,7 @@ if {$corner eq "" && $mode eq ""} {
   # The kit's technology LEF has no OVERLAP layer, so the layer that
   # carries the L comes in a file of its own beside the abstract.
   set overlap_layer OVERLAP
-  write_file $views_dir/${top}_tech.lef [join [list \
+  write_file $views_dir/${view_name}_tech.lef [join [list \
     "# OVERLAP layer of the FEC block's abstract, written by flow/views.tcl" \
     "VERSION 5.8 ;" \
     "BUSBITCHARS \"\[\]\" ;" \
@@ -238,10 +244,11 @@ if {$corner eq "" && $mode eq ""} {
     "END LIBRARY" \
     ""] \n]
 
-  set lines [list "# Abstract of the FEC block, written by flow/views.tcl from the routed database." \
-    "# The layer $overlap_layer is defined in ${top}_tech.lef."]
+  set lines [list "# Abstract of the FEC block at level $level, written by flow/views.tcl from the routed database." \
+    "# The layer $overlap_layer is defined in ${view_name}_tech.lef."]
   foreach line [lrange $abstract_lines 0 [expr {$obstruction_start - 1}]] {
     if {![string match "#*" $line]} {
+      regsub "^(MACRO|  FOREIGN) ${top}( |\$)" $line "\\1 $view_name\\2" line
       lappend lines $line
     }
   }
@@ -263,8 +270,8 @@ if {$corner eq "" && $mode eq ""} {
       lappend lines "      RECT [join [lmap value $rectangle {microns $value}]] ;"
     }
   }
-  lappend lines "  END" "END [$block getName]" "" "END LIBRARY" ""
-  write_file $views_dir/$top.lef [join $lines \n]
+  lappend lines "  END" "END $view_name" "" "END LIBRARY" ""
+  write_file $views_dir/$view_name.lef [join $lines \n]
 
   # Parasitics
   # The kit has one set of extraction rules, so one extraction gives the
@@ -272,16 +279,19 @@ if {$corner eq "" && $mode eq ""} {
   source $platform_dir/setRC.tcl
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   foreach {role tag} $corner_tags {
-    write_spef $views_dir/${top}_$tag.spef
+    write_spef $work_dir/${top}_$tag.spef
+    set text [read_file $work_dir/${top}_$tag.spef]
+    regsub -line "^\\*DESIGN \"$top\"" $text "*DESIGN \"$view_name\"" text
+    write_file $views_dir/${view_name}_$tag.spef $text
   }
 
 } elseif {$mode ne ""} {
 
-  read_spef $views_dir/${top}_SS.spef
+  read_spef $work_dir/${top}_SS.spef
   set ::clock_tree_built 1
   set source_file [dict get $mode_sdc_files $mode]
   read_sdc $source_file
-  set header "# Mode $mode of the FEC block, written by flow/views.tcl from [file tail $source_file] and the routed block\n"
+  set header "# Mode $mode of the FEC block at level $level, written by flow/views.tcl from [file tail $source_file] and the routed block\n"
 
   # Test enable
   # OpenSTA passes no rising edge through a clock gate whose SE is held at
@@ -348,11 +358,12 @@ if {$corner eq "" && $mode eq ""} {
     error "the written constraints hold [llength $chosen] reference pins, not one"
   }
   set text [string map [list [lindex $chosen 0] "-reference_pin \[get_pins {$reference}\]"] $text]
-  write_file $views_dir/${top}_$mode.sdc "$header$text"
+  regsub -line "^current_design $top\$" $text "current_design $view_name" text
+  write_file $views_dir/${view_name}_$mode.sdc "$header$text"
 
 } else {
 
-  read_spef $views_dir/${top}_$corner.spef
+  read_spef $work_dir/${top}_$corner.spef
   set ::clock_tree_built 1
 
   # Timing model
@@ -367,5 +378,5 @@ if {$corner eq "" && $mode eq ""} {
   set model_sdc $work_dir/model_$corner.sdc
   write_file $model_sdc $text
   read_sdc $model_sdc
-  write_timing_model -library_name ${top}_$corner -cell_name $top $views_dir/${top}_$corner.lib
+  write_timing_model -library_name ${view_name}_$corner -cell_name $view_name $views_dir/${view_name}_$corner.lib
 }

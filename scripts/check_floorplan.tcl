@@ -824,12 +824,16 @@ proc def_floorplan {file} {
   foreach {line name master place} [regexp -all -inline -line {^\s*- (\S+) (fake\S+) \+ (\S+ \( [-\d]+ [-\d]+ \) \S+)} $text] {
     dict set macros $name "$master $place"
   }
-  return [list [string trim $die] $pins $macros]
+  set spares [dict create]
+  foreach {line name master place} [regexp -all -inline -line {^\s*- (spare_\S+) (\S+) \+ (\S+ \( [-\d]+ [-\d]+ \) \S+)} $text] {
+    dict set spares $name "$master $place"
+  }
+  return [list [string trim $die] $pins $macros $spares]
 }
 
 if {[info exists ::env(REFERENCE_DEF)]} {
-  lassign [def_floorplan $def_file] die pins macros
-  lassign [def_floorplan $::env(REFERENCE_DEF)] reference_die reference_pins reference_macros
+  lassign [def_floorplan $def_file] die pins macros spares
+  lassign [def_floorplan $::env(REFERENCE_DEF)] reference_die reference_pins reference_macros reference_spares
   set reference_name [file tail [file dirname [file dirname $::env(REFERENCE_DEF)]]]
   verdict same_outline [expr {$die eq $reference_die && $die ne ""}] "die $die, $reference_name: $reference_die"
 
@@ -854,6 +858,17 @@ if {[info exists ::env(REFERENCE_DEF)]} {
   verdict same_macros [expr {[llength $differing] == 0 && [dict size $macros] > 0}] [expr {[llength $differing] ?
     "differ from $reference_name: [join [lrange $differing 0 3] {, }]" :
     "[dict size $macros] macros at the places and orientations of $reference_name"}]
+
+  set differing {}
+  foreach name [lsort -unique [concat [dict keys $spares] [dict keys $reference_spares]]] {
+    if {![dict exists $spares $name] || ![dict exists $reference_spares $name] ||
+        [dict get $spares $name] ne [dict get $reference_spares $name]} {
+      lappend differing $name
+    }
+  }
+  verdict same_spares [expr {[llength $differing] == 0}] [expr {[llength $differing] ?
+    "differ from $reference_name: [join [lrange $differing 0 3] {, }]" :
+    "[dict size $spares] spare cells with the masters and places of $reference_name"}]
 }
 
 # Flow settings

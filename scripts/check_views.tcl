@@ -18,6 +18,9 @@ if {[info exists ::env(DEF)]} {
   set def_file [file normalize $::env(DEF)]
 }
 set corners {SS FF}
+if {$view_name eq ""} {
+  set view_name $top
+}
 set clock_port core_clk
 set block_layers {M1 M2 M3 M4 M5 M6 M7}
 set supply_layer M7
@@ -129,7 +132,7 @@ proc outline_mismatches {rectangles points} {
 # OpenROAD reads no second technology LEF into a loaded technology, so the
 # supplement's layers go into a scratch copy of the kit's technology LEF,
 # ahead of its first layer.
-set supplement $views_dir/${top}_tech.lef
+set supplement $views_dir/${view_name}_tech.lef
 set supplement_layers {}
 set technology $tech_lef
 if {$timing_mode eq "" && [file readable $supplement]} {
@@ -196,9 +199,9 @@ foreach file [corner_libraries SS] {
 foreach master $macro_masters {
   read_liberty $lib_dir/$master.lib
 }
-set problems [complaints [list read_verilog $views_dir/$top.v]]
+set problems [complaints [list read_verilog $views_dir/$view_name.v]]
 # The kit's fill, decap and tap cells have no timing view.
-lappend problems {*}[complaints [list link_design $top] {ORD-2011\] LEF master (DECAP|FILLER|TAPCELL)\S+ has no liberty cell}]
+lappend problems {*}[complaints [list link_design $view_name] {ORD-2011\] LEF master (DECAP|FILLER|TAPCELL)\S+ has no liberty cell}]
 verdict netlist [expr {![llength $problems]}] [first_lines $problems]
 if {[llength $problems]} {
   puts "check_views: $failures faults"
@@ -218,8 +221,8 @@ verdict ports [expr {[dict size $ports] > 0}] "[dict size $ports] in the netlist
 # but the clock and those that the mode holds by case analysis must start or
 # end a constrained path with finite slack, at setup and at hold.
 if {$timing_mode ne ""} {
-  set sdc_file $views_dir/${top}_$timing_mode.sdc
-  set problems [complaints [list read_spef $views_dir/${top}_SS.spef]]
+  set sdc_file $views_dir/${view_name}_$timing_mode.sdc
+  set problems [complaints [list read_spef $views_dir/${view_name}_SS.spef]]
   lappend problems {*}[complaints [list read_sdc $sdc_file]]
   set held {}
   foreach {line name} [regexp -all -inline -line {^\s*set_case_analysis\s+\S+\s+\[get_ports\s+\{?([^\]\}\s]+)\}?\]} [read_text $sdc_file]] {
@@ -280,7 +283,7 @@ if {$timing_mode ne ""} {
 # Each mode reads on the netlist with no warning and without the helper that
 # the project's own constraints source.
 dict for {mode file} $mode_sdc_files {
-  set problems [complaints [list read_sdc -mode $mode $views_dir/${top}_$mode.sdc]]
+  set problems [complaints [list read_sdc -mode $mode $views_dir/${view_name}_$mode.sdc]]
   verdict "sdc $mode" [expr {![llength $problems]}] [first_lines $problems]
 }
 set helper_loaded [expr {[info commands at_mean_arrival] ne ""}]
@@ -307,16 +310,16 @@ dict for {mode file} $mode_sdc_files {
 
 # Parasitics
 foreach corner $corners {
-  set problems [complaints [list read_spef $views_dir/${top}_$corner.spef]]
+  set problems [complaints [list read_spef $views_dir/${view_name}_$corner.spef]]
   verdict "spef $corner" [expr {![llength $problems]}] [first_lines $problems]
 }
 
 # Abstract
-set problems [complaints [list read_lef $views_dir/$top.lef]]
+set problems [complaints [list read_lef $views_dir/$view_name.lef]]
 verdict "lef read" [expr {![llength $problems]}] [first_lines $problems]
-set master [[ord::get_db] findMaster $top]
+set master [[ord::get_db] findMaster $view_name]
 if {$master eq "NULL"} {
-  verdict "lef macro" 0 "no macro $top"
+  verdict "lef macro" 0 "no macro $view_name"
   puts "check_views: $failures faults"
   exit 1
 }
@@ -445,16 +448,16 @@ verdict "lef outline" [expr {[llength $overlap_rectangles] && ![llength $mismatc
 # is a clock pin, each other input has setup and hold arcs from it, and each
 # output a clock-to-output arc.
 foreach corner $corners {
-  set problems [complaints [list read_liberty $views_dir/${top}_$corner.lib]]
+  set problems [complaints [list read_liberty $views_dir/${view_name}_$corner.lib]]
   verdict "lib $corner read" [expr {![llength $problems]}] [first_lines $problems]
-  set cell [lindex [get_lib_cells -quiet ${top}_$corner/$top] 0]
+  set cell [lindex [get_lib_cells -quiet ${view_name}_$corner/$view_name] 0]
   if {$cell eq ""} {
-    verdict "lib $corner cell" 0 "no cell $top in library ${top}_$corner"
+    verdict "lib $corner cell" 0 "no cell $view_name in library ${view_name}_$corner"
     continue
   }
 
   set pins {}
-  foreach pin [get_lib_pins ${top}_$corner/$top/*] {
+  foreach pin [get_lib_pins ${view_name}_$corner/$view_name/*] {
     if {![$pin is_bus]} {
       dict set pins [get_property $pin name] $pin
     }

@@ -13,10 +13,12 @@ MACROS = re.compile(r"u_\w+\.(u_\w+\.)*u_(ram|rf|sram|mem)\w*|fakeram|fakeregfil
 def kind_of(path):
     start, end = path["start"], path["end"]
     pins = [pin for pin, _, _, _ in path["pins"]]
-    if start.startswith("in_") or start.startswith("out_ready") or start in ("core_rst_n", "scan_en"):
-        return "input port to register"
+    if start.startswith("in_"):
+        return "ingress input port"
+    if "/" not in start and not path["pins"][0][0].count("/"):
+        return "egress or control input port"
     if path["end_port"]:
-        return "register to output port"
+        return "ingress output port" if end.startswith("in_") else "egress or control output port"
     if path["end_pin"] == "ENA" or re.search(r"clockgate|ICG", path["end_cell"]):
         return "clock gate enable"
     if path["start_macro"] or path["end_macro"]:
@@ -34,7 +36,7 @@ def kind_of(path):
         return "corner turn"
     if max((fanout for _, fanout, _, _ in path["pins"]), default=0) >= 64:
         return "broadcast (fan-out 64 or more)"
-    return "other"
+    return "other, in " + unit_of(end)
 
 
 def unit_of(name):

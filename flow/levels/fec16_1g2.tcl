@@ -21,3 +21,8 @@ dict set mode_sdc_files func $project_dir/constraints/fec16_1g2_func.sdc
 # follows the netlist, so the grade copies every pin from the derivative's
 # pin stage to keep its places.
 set pin_reference $project_dir/build/fec16/layout/pins.def
+
+# Views
+# The hand-off views name the grade, so that a chip cannot take the
+# derivative's views for it by mistake.
+set view_name fec16_1g2
