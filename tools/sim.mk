@@ -28,7 +28,7 @@ $(KIT_CELL_DIR)/cells.f: scripts/kit_cell_models.py
 	$(PYTHON) scripts/kit_cell_models.py $(KIT_CELL_DIR)
 
 # Scan shift through every chain
-scan-test: $(KIT_CELL_DIR)/cells.f
+scan-test: $(KIT_CELL_DIR)/cells.f $(GATE_NETLIST)
 	mkdir -p $(SCAN_DIR)
 	if [ -z "$(SCAN_EXPECT)" ]; then \
 	  $(PYTHON) tests/scan/chains.py $(GATE_NETLIST) $(SCAN_DIR)/chains.hex > $(SCAN_DIR)/chains.txt; \
@@ -44,7 +44,7 @@ scan-test: $(KIT_CELL_DIR)/cells.f
 	  test $$status -eq 0 && test "$$(grep -E '^(SCAN|ERROR)' $(SCAN_DIR)/sim.log | tail -n 1)" = "SCAN PASS"
 
 # Four-state start, minimum reset and a short stream
-xprop-test: $(KIT_CELL_DIR)/cells.f
+xprop-test: $(KIT_CELL_DIR)/cells.f $(GATE_NETLIST)
 	mkdir -p $(XPROP_DIR)
 	$(GATE_SIM) tests/xprop/xprop_tb.sv --top xprop_tb +stim=$(XPROP_STIM) +lines=$(XPROP_LINES) \
 	  > $(XPROP_DIR)/sim.log 2>&1; \
