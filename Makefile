@@ -120,9 +120,16 @@ e2-function: e2-src
 f16-check-floorplan: $(F16_LAYOUT)/place_detail.odb
 	LEVEL=fec16 $(OPENROAD) -exit scripts/check_floorplan.tcl
 
-ci: model-test conv-test dose-test function eco-function place eq-place early check_floorplan scan-test xprop-test \
-  eco-early f16-function f16-place f16-eq-place f16-early f16-check-floorplan e2-function e2-place e2-eq-place e2-early \
-  g12-function g12-place g12-eq-place g12-early g12-check-floorplan
+# CI runs three jobs at a time, each target's output kept together, to stay
+# within its 20 minutes with every level's checks.
+CI_JOBS ?= 3
+ci:
+	$(MAKE) --no-print-directory -j $(CI_JOBS) --output-sync=target ci-checks
+
+.PHONY: ci-checks
+ci-checks: model-test conv-test dose-test function eco-function place eq-place early check_floorplan scan-test \
+  xprop-test eco-early f16-function f16-place f16-eq-place f16-early f16-check-floorplan e2-function e2-place \
+  e2-eq-place e2-early g12-function g12-place g12-eq-place g12-early g12-check-floorplan
 
 # Whole sign-off and the project's own checks on the final layout
 # Every check runs, and the target fails at the end if any of them failed.
