@@ -17,7 +17,10 @@ derivative), worked through in the same way with only the requirements and
 that plan. R27 to R35 come from the review of the plan for the derivative's
 spare cells and ECO 2 (FEC block specification, Spare cells and metal-only
 changes), worked through with only the requirements, the plan and the
-interface.
+interface. R36 to R42 come from the review of the plan for the 1.2 GHz
+speed grade (FEC block specification, The 1.2 GHz speed grade), worked
+through with only the requirements, the plan, the interface and the
+grade's limits.
 
 .. list-table::
    :header-rows: 1
@@ -403,3 +406,73 @@ interface.
      - Minor
      - Added to the known limits.
      - None needed
+   * - R36
+     - The grade's limits hold no SLVT share, gated share, idle or partial
+       load, so a grade at 36% SLVT or 41% partial load passes every entry,
+       and the 5% port-register rule is not given at 833 ps.
+     - High
+     - None needed in the limits, which are the specification's. The plan
+       now says where each is held: the project's cell share check (35% and
+       90%) and power table (15% and 40%) at the grade's period, and the
+       sign-off command's port skew at 5% of the period, 41.6 ps. The two
+       scripts were seen to fail on bad inputs when they were written, and
+       they run on the grade's final netlist.
+     - Own checks of the grade in the release run, sign-off of the grade
+   * - R37
+     - With the block's external delays of 376 and 470 ps kept at 833 ps,
+       the trial's output path to ``scan_out[11]`` misses by 29.9 ps.
+     - Moderate
+     - No change. The specification's limits for the grade set the
+       external delays at 40% and 50% of the period, because the
+       neighbours run at the same grade, and the plan now says so. The
+       routed trial gives that output path +138.6 ps against 416 ps.
+     - Sign-off of the grade (ports and slack)
+   * - R38
+     - Nothing checks that the grade keeps the derivative's pins, outline
+       and macro places, and the pin placer moved the egress pins by
+       1.44 um on the grade's netlist.
+     - Moderate
+     - The grade copies its pins from the derivative's pin stage. The
+       floorplan check holds the grade's outline, every pin's layer, shape
+       and place, the macro places and orientations and the spare places
+       to the derivative's, and the views check holds the grade's LEF size,
+       outline and pins to the derivative's LEF. Each was seen to fail on a
+       bad input.
+     - ``make g12-check-floorplan`` in CI, views check of the grade
+   * - R39
+     - The grade and ``fec16`` are both named ``fec16`` in every view and
+       both send revision 0, so a chip can take the derivative's GDS by
+       mistake, and the grade's first metal-only change would send the
+       same 1 as ECO 2.
+     - Moderate
+     - The grade's views name the cell ``fec16_1g2`` (netlist, LEF,
+       Liberty, SPEF, SDC and the views' GDS), with the level in their
+       headers. A metal-only change of the grade sends codes from 0x81 up.
+       The run-time limit stays, because the grade must pass the
+       derivative's testbench unchanged, and it is listed.
+     - Views check of the grade, interface (status packet)
+   * - R40
+     - The decision for no RTL change rested on timing before routing, and
+       the table's scan output row held 78 endpoints for 12 ports.
+     - Minor
+     - The routed trial was extracted and sorted again, and the plan now
+       gives both columns. Every kind met at routing (+31.1 ps at SS). The
+       row is now named for all egress and control outputs.
+     - Run record "Trial of the derivative at 833 ps"
+   * - R41
+     - Paths within 40 ps of the period leave little for a metal-only fix
+       through spare gates.
+     - Minor
+     - Listed as a known limit, with the 6 endpoints within 40 ps of the
+       routed trial.
+     - None needed
+   * - R42
+     - The interface still gives 941 ps for ``core_clk`` and no revision
+       rule for the grade, leakage does not scale with the clock, and the
+       SRAM power does not scale either.
+     - Minor
+     - The interface gives 833 ps for the grade and its revision codes. The
+       plan says that leakage stays and that the SRAM power is the
+       specification's fixed estimate. The derivative's idle ratio of 2.1%
+       is release 1.3's (0.749 of 35.349 mW).
+     - Power check of the grade

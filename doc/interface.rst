@@ -14,7 +14,7 @@ Ports
 =============  =========  =====  ======  =============================================
 Port           Direction  Width  Edge    Function
 =============  =========  =====  ======  =============================================
-core_clk       in         1      left    Functional clock, 941 ps
+core_clk       in         1      left    Functional clock, 941 ps (833 ps in ``fec16_1g2``)
 core_rst_n     in         1      left    Synchronous reset, active low
 in_valid       in         1      notch   Ingress record valid
 in_ready       out        1      notch   Ingress record taken (from a flop)
@@ -206,8 +206,11 @@ Code  Status                        Tile field
 ====  ============================  =================================================
 
 The revision field tells software which metal layout it talks to. The
-block's releases and ``fec16`` send 0, ``fec16`` after ECO 2 sends 1, and
-each later metal-only change raises it. Every status packet shows it. To read it
+block's releases, ``fec16`` and the 1.2 GHz grade ``fec16_1g2`` send 0,
+``fec16`` after ECO 2 sends 1, and each later metal-only change raises it.
+A metal-only change of the grade sends codes from 0x81 up, with bit 63
+set, so that they never equal those of ``fec16``. The grade itself sends
+0 like ``fec16``, so only its cell name in the chip tells it apart. Every status packet shows it. To read it
 without changing the kernel, software can send a configuration packet whose
 kernel sum is over the limit, such as one with every coefficient at
 0xFFFF. The kernel is rejected, the bound kernel stays as it was, and the

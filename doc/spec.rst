@@ -1029,6 +1029,146 @@ revision in metal"). Sign-off found no change in the base layers, ports,
 pins, pin order, outline, clock tree or M1 outside the pin vias, and the
 ECO's timing and power equal the derivative's.
 
+The 1.2 GHz speed grade (fec16_1g2)
+-----------------------------------
+
+The chip asks for a faster part than ``fec16``. The grade ``fec16_1g2`` is
+the derivative with ``core_clk`` at 833 ps (1.2 GHz) in functional mode, in
+the derivative's outline, pin places, macro places and spares, so that the
+chip can take it in place of ``fec16`` without a floorplan change. It
+computes exactly what the derivative computes, and scan shift stays at
+100 MHz. Its level settings (``flow/levels/fec16_1g2.tcl``) read those of
+``fec16`` and change four things:
+
+* the functional constraints, ``constraints/fec16_1g2_func.sdc``;
+* the top's name, which stays ``fec16`` in the RTL and the layout because
+  the derivative's testbench drives the grade unchanged;
+* the pins, which are copied from the derivative's pin stage, because the
+  pin placer spreads the egress pins by the netlist and put them 1.44 um to
+  the right of the derivative's on the grade's netlist;
+* the name of the hand-off views, ``fec16_1g2`` (see `Status and
+  identification`_).
+
+Period and port budgets
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The specification's limits for the grade set the period and the port
+delays. The neighbours run at the same grade, so the external delays keep
+their shares of the period (40% at the ingress, 50% at the egress and the
+other ports). The constraints differ from the block's functional file only
+in the period and the five port delays.
+
+===========  ===============  ===========================
+Ports        External delay   Internal budget
+===========  ===============  ===========================
+``in_*``     333 ps           833 - 333 - 30 = 470 ps
+``out_*``    416 ps           833 - 416 - 30 = 387 ps
+Others       416 ps           833 - 416 - 30 = 387 ps
+===========  ===============  ===========================
+
+The other limits are those of the derivative. The sign-off command holds
+the port registers to 5% of the period from the mean clock arrival, which
+is 41.6 ps at 833 ps. The project's own checks hold the SLVT share to 35%
+or less and the gated flops to 90% or more (``scripts/cell_shares.py``),
+and idle and partial load to 15% and 40% of full load
+(``scripts/power/power_table.py``), each at the grade's period.
+
+Trial at 833 ps
+~~~~~~~~~~~~~~~
+
+Before any change we laid the derivative out as it is, with only the
+grade's constraints, and sorted the setup paths by kind
+(``scripts/timing_classes.py``, run record "Trial of the derivative at
+833 ps"). With ideal clocks the placed design already meets 833 ps by
++21.9 ps, with 5.2% SLVT cells. The table gives each kind's worst path
+twice, at SS with the derates and 30 ps of uncertainty: once the clock
+tree is built and before any repair behind it, with estimated wires, and
+on the routed trial layout with extracted parasitics.
+
+==================================  =========  ==========  ==========  =====
+Kind of path                        Endpoints  Behind the  Routed      Cells
+                                    within     tree
+                                    400 ps
+==================================  =========  ==========  ==========  =====
+Dose divider                        597        -10.1 ps    +62.1 ps    16
+Configuration pair sums             882        +13.8 ps    +34.3 ps    27
+Lane multiply and accumulate        855        +19.6 ps    +31.1 ps    27
+Egress and control outputs          78         +24.1 ps    +138.6 ps   3
+Lane group controls into lanes      1,115      +47.9 ps    +47.0 ps    26
+Dose products                       163        +50.9 ps    +49.1 ps    27
+Egress and control inputs           101        +72.8 ps    +93.7 ps    7
+Ingress inputs                      195        +88.0 ps    +64.4 ps    11
+Clock gate enables                  1,504      +89.1 ps    +151.0 ps   13
+Corner turn (collector)             768        +106.1 ps   +187.5 ps   10
+Window loads and operands           3,072      +116.0 ps   +123.0 ps   13
+Coefficient broadcast to groups     478        +165.9 ps   +230.9 ps   10
+SRAM writes                         18         +277.9 ps   +247.5 ps   7
+SRAM reads                          128        +303.9 ps   over 400    2
+==================================  =========  ==========  ==========  =====
+
+The cells column counts the cells of the worst path behind the tree.
+Nearly all of the delay of the deep paths is in cells. The outputs' worst
+path (a tile store register to ``scan_out[11]``) is three cells and a long
+wire to the left edge, and the class also holds the 66 egress outputs. The
+one miss behind the tree is the dose divider's final correction into
+``output_data_q``, 10 ps short, which the flow's setup repair mends by
+sizing. The routed trial met every path, with +31.1 ps at SS (sign-off of
+the trial layout), and 6 endpoints within 40 ps. Every kind keeps more
+margin than the tree costs, so the grade needs no pipeline stage, no
+retiming and no RTL change. The latency in cycles is that of the
+derivative, and so are the map cycles (3,264 a map), the shot rate (100
+shots in 100 cycles) and the handshakes at the ports. A map then takes
+2.72 us instead of 3.07 us, and each block gives 367,800 maps a second
+instead of 325,600.
+
+Had a class been short by more than repair can give, the fix would have
+gone at its cause as a patch in ``fec16_1g2/``. The dose divider's last
+step would get an output register (one cycle more per shot, with no effect
+on the shot rate). The accumulate loop cannot take a stage without
+changing the lane schedule, so it would get SLVT cells, since the loop is
+27 cells and the SLVT share is far from its 35% limit.
+
+Clock tree, hold and power
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock tree keeps the derivative's targets (40 ps of skew, 60 ps of
+slew, SLVT buffers from the root at the centre of the L). Its insertion
+delay of about 300 ps at SS does not depend on the period, and the clock
+gate enables keep 89 ps of slack behind the tree. Repair uses more SLVT
+cells, whose shorter delays also shorten the hold paths, so we expect more
+hold buffers at FF than the derivative's 1,181.
+
+The same work a cycle at 13% more cycles a second raises the switching
+power by 13%, while leakage stays and grows only with the extra SLVT
+cells. Full load is then expected at about 40 mW at TT for the standard
+cells, and partial load and idle rise by about the same share, so their
+ratios to full load stay near the derivative's 27.0% and 2.1%. The SRAMs'
+power is the specification's fixed estimate, which does not scale with
+the clock. The static IR drop rises with the current, from 1.11% to about
+1.3%, well under 3%.
+
+A metal-only change of the grade has less setup margin to work with than
+one of the derivative, since the routed trial had 6 endpoints within 40 ps
+at SS. A fix on those paths (lane accumulate loop, configuration pair
+sums) through spare gates may need new base layers.
+
+Status and identification
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Bits 63:56 of every status packet read 0 in the grade, as in ``fec16``,
+since the grade is a new layout with no metal-only change. The grade
+passes the derivative's testbench unchanged, and that testbench expects
+exactly the derivative's status packets, so no status bit can tell the
+grade from ``fec16`` at run time. This is a known limit. A metal-only
+change of the grade will send revision codes from 0x81 up, with bit 63
+set, so that they never equal those of ``fec16``.
+
+In the chip the grade is a cell of its own. Its hand-off views (netlist,
+LEF, Liberty, SPEF, SDC and GDS) name the cell ``fec16_1g2``, and their
+headers name the level, while the RTL and the sign-off layout keep the top
+``fec16``. A chip that takes the derivative's views by mistake then fails
+its own netlist and LVS checks against the grade's cell.
+
 Floorplan
 ---------
 
@@ -1486,3 +1626,10 @@ Known limits
 * Partial-load power has 4.1 points of margin against its 40% limit. The
   dose unit's gate stays open through the whole partial run, because its
   24-stage pipeline is never empty at one shot in four cycles.
+* The grade ``fec16_1g2`` sends the same status packets as ``fec16``, with
+  revision 0, so software cannot tell the two apart at run time. The chip
+  knows the grade by its cell name ``fec16_1g2`` in the hand-off views.
+* A metal-only change of the grade has less setup margin than one of the
+  derivative. The routed trial at 833 ps had 6 endpoints within 40 ps at
+  SS, in the lanes' accumulate loops and the configuration unit's pair
+  sums, and a fix on those paths may need new base layers.
