@@ -30,6 +30,21 @@ fec16,setup_slack_ns,0.033759
 fec16,synth_cells,55011
 fec16,timed_endpoints,72272
 fec16,wire_length_um,468954
+fec16_1g2,bench_lanes,16
+fec16_1g2,bench_map_cycles,3264
+fec16_1g2,bench_shot_rate_pct,100
+fec16_1g2,cell_area_um2,11314.1
+fec16_1g2,core_area_um2,43861.3
+fec16_1g2,die_area_um2,44789.8
+fec16_1g2,excepted_endpoints,0
+fec16_1g2,exceptions,2
+fec16_1g2,hold_slack_ns,0.002409
+fec16_1g2,period_ns,0.833
+fec16_1g2,power_mw,74.4051
+fec16_1g2,setup_slack_ns,0.020018
+fec16_1g2,synth_cells,55012
+fec16_1g2,timed_endpoints,72272
+fec16_1g2,wire_length_um,477193
 fec16_eco2,bench_lanes,16
 fec16_eco2,bench_map_cycles,3264
 fec16_eco2,bench_shot_rate_pct,100
