@@ -45,6 +45,8 @@ No.  Record                             Commit     Stage reached   WNS      TNS 
 30   018-release-1.3, ECO 1             21df15e    SIGNOFF PASS    +29.4    0        +3.7      0         0        10,473    814
 31   018-release-1.3, fec16             21df15e    SIGNOFF PASS    +33.8    0        +4.0      0         0        11,276    1,181
 32   018-release-1.3, ECO 2             21df15e    SIGNOFF PASS    +33.8    0        +4.0      0         0        11,276    1,181
+33   019-fec16_1g2-trial                e2abbe8    sign-off, FAIL  +31.1    0        +4.0      0         0        11,302    1,334
+34   020-fec16_1g2                      0d93505    SIGNOFF PASS    +20.0    0        +2.4      0         0        11,314    1,492
 ===  =================================  =========  ==============  =======  =======  ========  ========  =======  ========  ============
 
 Run 6's slack and hold are the flow's own figures, since its sign-off run
@@ -74,4 +76,7 @@ ECO 2 on run 25's layout. Run 28 was the first release run of
 release 1.3, in which ECO 2's sign-off found no patched RTL or synthesis;
 its other three levels passed, and it is summed up in one row. Runs 29 to
 32 are release 1.3, rebuilt from an empty build folder with ``make
-signoff``.
+signoff``. Run 33 is the
+derivative laid out at 833 ps as it is, whose sign-off failed only the
+record, which had no row for the grade yet. Run 34 is the grade
+``fec16_1g2`` with the derivative's pins, signed off with ``--record``.
