@@ -414,9 +414,11 @@ grade's limits.
      - None needed in the limits, which are the specification's. The plan
        now says where each is held: the project's cell share check (35% and
        90%) and power table (15% and 40%) at the grade's period, and the
-       sign-off command's port skew at 5% of the period, 41.6 ps. The two
-       scripts were seen to fail on bad inputs when they were written, and
-       they run on the grade's final netlist.
+       sign-off command's port skew at 5% of the period, 41.6 ps. Both
+       scripts run on the grade's final netlist, and both were seen to fail
+       on the grade's data made bad: the cell shares with every cell made
+       SLVT (100%), and the power table with the partial run's power
+       doubled (54.1%) and with the block's period of 941 ps.
      - Own checks of the grade in the release run, sign-off of the grade
    * - R37
      - With the block's external delays of 376 and 470 ps kept at 833 ps,
@@ -463,8 +465,8 @@ grade's limits.
      - Paths within 40 ps of the period leave little for a metal-only fix
        through spare gates.
      - Minor
-     - Listed as a known limit, with the 6 endpoints within 40 ps of the
-       routed trial.
+     - Listed as a known limit, with the 21 endpoints within 40 ps of the
+       routed grade (6 in the routed trial).
      - None needed
    * - R42
      - The interface still gives 941 ps for ``core_clk`` and no revision

@@ -1152,6 +1152,35 @@ one of the derivative, since the routed trial had 6 endpoints within 40 ps
 at SS. A fix on those paths (lane accumulate loop, configuration pair
 sums) through spare gates may need new base layers.
 
+Result of the grade
+~~~~~~~~~~~~~~~~~~~
+
+The grade was laid out with the derivative's pins and signed off on its
+own configuration, and every own check passed (run record "The 1.2 GHz
+grade"). With the pins copied, the placer landed differently from the
+trial, and setup at SS came out at +20.0 ps against the trial's +31.1 ps.
+
+=============================================  ===========  ==================  ==================
+Figure                                         Limit        ``fec16``           ``fec16_1g2``
+=============================================  ===========  ==================  ==================
+Setup, ``func``, SS                            At least 0   +33.8 ps            +20.0 ps
+Hold, FF and SS                                At least 0   +4.0 and +12.6 ps   +2.4 and +19.0 ps
+Port registers from the mean clock arrival     5% of the    11 ps               12 ps
+                                               period
+SLVT share of cells                            35% or less  8.8%                9.4%
+Full load, TT, standard cells                               35.349 mW           40.093 mW
+Partial load                                   40% of full  9.555 mW, 27.0%     10.850 mW, 27.1%
+Idle                                           15% of full  0.749 mW, 2.1%      0.859 mW, 2.1%
+Static IR drop, VDD and VSS                    3%           1.11% and 0.92%     1.22% and 1.02%
+Hold buffers                                                1,181               1,492
+Map cycles, maps a second                      3,600        3,264, 325,600      3,264, 367,800
+=============================================  ===========  ==================  ==================
+
+Power and IR drop came out as the plan expected. The hold buffers rose by
+311 rather than by a few tens, 193 of them at SRAM inputs. On the routed
+grade 21 endpoints lie within 40 ps at SS, so the limit on metal-only
+fixes above holds with more paths than the trial showed.
+
 Status and identification
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1630,6 +1659,6 @@ Known limits
   revision 0, so software cannot tell the two apart at run time. The chip
   knows the grade by its cell name ``fec16_1g2`` in the hand-off views.
 * A metal-only change of the grade has less setup margin than one of the
-  derivative. The routed trial at 833 ps had 6 endpoints within 40 ps at
-  SS, in the lanes' accumulate loops and the configuration unit's pair
-  sums, and a fix on those paths may need new base layers.
+  derivative. The routed grade has 21 endpoints within 40 ps at SS, in the
+  lanes' accumulate loops, the configuration unit's pair sums and the lane
+  groups' controls, and a fix on those paths may need new base layers.
