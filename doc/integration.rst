@@ -35,8 +35,9 @@ metal-only change (ECO 2). The derivative's figures come from its sign-off
 with the spares (run record "Spare cells in the derivative") and from
 ECO 2's (run record "ECO 2, the layout revision in metal"), and the
 release 1.3 run repeated them from an empty build folder (run record
-"Release 1.3 sign-off"). Every other section describes the block at 12
-lanes.
+"Release 1.3 sign-off"). Release 1.4 adds the derivative's 1.2 GHz speed
+grade ``fec16_1g2`` in a section of its own (`The 1.2 GHz grade
+(fec16_1g2)`_). Every other section describes the block at 12 lanes.
 
 Changes in release 1.1
 ----------------------
@@ -800,6 +801,78 @@ Both layouts carry the top name ``fec16``, so a chip holds one or the
 other. The chip tells them apart only by the revision in the status
 packets and by the hand-off folder they come from.
 
+The 1.2 GHz grade (fec16_1g2)
+-----------------------------
+
+``fec16_1g2`` is the derivative ``fec16`` at 833 ps (1.2 GHz) in
+functional mode. Its RTL is the derivative's, unchanged, so its function,
+its latency in cycles, its map cycles and its shot rate are those of
+``fec16`` (FEC block specification, The 1.2 GHz speed grade). It has the
+derivative's outline, pins, macro places, grid and spares, so it takes the
+place of ``fec16`` in the chip's floorplan as it stands. The figures below
+come from the grade's whole sign-off run and its own checks (run record
+"The 1.2 GHz grade").
+
+What the chip changes
+~~~~~~~~~~~~~~~~~~~~~
+
+* **Cell name.** The grade's hand-off views name the cell ``fec16_1g2``,
+  so the chip's netlist instantiates ``fec16_1g2`` where it had ``fec16``.
+  The RTL and the grade's own layout keep the top name ``fec16``, so an
+  RTL simulation uses the derivative's RTL for either part.
+* **Clock.** ``core_clk`` runs at 833 ps in functional mode, with the same
+  30 ps of setup and 8 ps of hold uncertainty. Scan shift stays at 10 ns.
+  The mean insertion delay at the port registers is 298.1 ps at SS and
+  191.5 ps at FF, within 2 ps of the derivative's, so a chip tree balanced
+  for ``fec16`` serves the grade too.
+* **Port budgets.** The external delays are 333 ps at ``in_*`` and 416 ps
+  at ``out_*`` and the other ports, 40% and 50% of the period, which
+  assumes that the neighbours run at the same grade. The short-range
+  correction block must deliver ``in_*`` within 333 ps of the clock, and
+  the shot shaper has 416 ps of each cycle after ``out_*`` settles.
+* **Latency and rate.** Every latency in cycles is unchanged, so each one
+  is 11.5% shorter in time. A map takes 3,264 cycles, 2.72 us, and each
+  block gives 367,800 maps a second against 325,600.
+* **Power.** The standard cells draw 13% more at every workload. The
+  chip's supply plan must allow for the sign-off command's 74.4 mW with
+  the SRAMs' estimate (67.4 mW for ``fec16``), and the IR drop rises to
+  1.22% on VDD and 1.02% on VSS.
+* **Revision.** The grade sends revision 0 in bits 63:56, as ``fec16``
+  does, so software cannot tell the two apart from a status packet. A
+  metal-only change of the grade will send codes from 0x81 up (FEC block
+  interface, Status packet).
+
+=============================================  ======================  ======================
+Figure                                         ``fec16``               ``fec16_1g2``
+=============================================  ======================  ======================
+Setup, ``func``, SS (sign-off)                 +33.8 ps                +20.0 ps
+Hold, FF and SS (sign-off)                     +4.0 and +12.6 ps       +2.4 and +19.0 ps
+Port registers from the mean arrival           11 ps                   12 ps (limit 41.6 ps)
+Clock skew, clock-pin slew at TT               34 ps, 42 ps            27 ps, 41 ps
+SLVT share of cells (own)                      8.8%                    9.4%
+Full, partial, idle, TT, standard cells (own)  35.349, 9.555 and       40.093, 10.850 and
+                                               0.749 mW                0.859 mW
+Static IR drop, VDD and VSS (sign-off)         1.11% and 0.92%         1.22% and 1.02%
+Hold buffers                                   1,181                   1,492
+=============================================  ======================  ======================
+
+Hand-off set of fec16_1g2
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make g12-final`` writes the grade's routed database and GDS into
+``build/fec16_1g2/layout``, with the top ``fec16`` that sign-off reads.
+``make g12-views`` writes the hand-off views into ``build/fec16_1g2/views``
+under the grade's name: ``fec16_1g2.v``, ``fec16_1g2.lef``,
+``fec16_1g2_tech.lef``, ``fec16_1g2_SS.lib``, ``fec16_1g2_FF.lib``,
+``fec16_1g2_SS.spef``, ``fec16_1g2_FF.spef``, ``fec16_1g2_func.sdc``,
+``fec16_1g2_shift.sdc`` and ``fec16_1g2.gds``, whose top cell is
+``fec16_1g2``. The LEF differs from the derivative's only in the macro
+name and in the header line that names the level, and the view check holds
+its size, outline and pins to the derivative's LEF. The functional SDC
+carries the 833 ps clock and the grade's port delays. The read-back check
+times every port from the stand-alone SDCs, with 39.7 ps of setup and
+37.3 ps of hold at the worst port in ``func``.
+
 Known limits
 ------------
 
@@ -841,3 +914,7 @@ Known limits
   proved unobservable at the boundaries of the units that they change, at
   every level where they survive, with the limits that the specification
   lists (FEC block specification, Known limits).
+* The grade ``fec16_1g2`` sends the same status packets as ``fec16``, so
+  software cannot tell the two apart. Its routed layout has 21 endpoints
+  within 40 ps at SS, so a metal-only fix on those paths may need new base
+  layers.
