@@ -47,6 +47,11 @@ No.  Record                             Commit     Stage reached   WNS      TNS 
 32   018-release-1.3, ECO 2             21df15e    SIGNOFF PASS    +33.8    0        +4.0      0         0        11,276    1,181
 33   019-fec16_1g2-trial                e2abbe8    sign-off, FAIL  +31.1    0        +4.0      0         0        11,302    1,334
 34   020-fec16_1g2                      0d93505    SIGNOFF PASS    +20.0    0        +2.4      0         0        11,314    1,492
+35   021-release-1.4, release 1.0.1     3dc4fea    SIGNOFF PASS    +29.3    0        +3.7      0         0        10,461    746
+36   021-release-1.4, ECO 1             3dc4fea    SIGNOFF PASS    +29.4    0        +3.7      0         0        10,473    814
+37   021-release-1.4, fec16             3dc4fea    SIGNOFF PASS    +33.8    0        +4.0      0         0        11,276    1,181
+38   021-release-1.4, ECO 2             3dc4fea    SIGNOFF PASS    +33.8    0        +4.0      0         0        11,276    1,181
+39   021-release-1.4, fec16_1g2         3dc4fea    SIGNOFF PASS    +20.0    0        +2.4      0         0        11,314    1,492
 ===  =================================  =========  ==============  =======  =======  ========  ========  =======  ========  ============
 
 Run 6's slack and hold are the flow's own figures, since its sign-off run
@@ -79,4 +84,6 @@ its other three levels passed, and it is summed up in one row. Runs 29 to
 signoff``. Run 33 is the
 derivative laid out at 833 ps as it is, whose sign-off failed only the
 record, which had no row for the grade yet. Run 34 is the grade
-``fec16_1g2`` with the derivative's pins, signed off with ``--record``.
+``fec16_1g2`` with the derivative's pins, signed off with ``--record``. Runs 35 to 39
+are release 1.4, rebuilt from an empty build folder with ``make
+signoff``.
