@@ -99,8 +99,9 @@ It runs the reference model's tests, the unit benches, the function checks
 of every level, the flow of `fec`, `fec16` and `fec16_1g2` through detailed
 placement with equivalence and the floorplan and scan checks, ECO 2's stage
 on the placed derivative, the scan shift and four-state runs of `fec`, and
-early sign-off on every level, three jobs at a time. It took 8 minutes
-25 seconds on a clean clone of commit 109bf94.
+early sign-off on every level, three jobs at a time. It took 9 minutes
+15 seconds on 15 cores on a clean clone of commit f0b4b3b with nothing else
+running.
 
 `make signoff` builds all five levels from a clean checkout to GDS and
 views, runs the whole sign-off of each with its own checks, and runs the
