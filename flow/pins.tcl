@@ -102,6 +102,35 @@ proc copy_pins {def_file} {
   puts "copied $copied pin places from $def_file"
 }
 
+# Order of a reference layout's pins
+# The names of the reference's pins that match a pattern, from left to
+# right along the edge they stand on (bottom to top on a vertical edge).
+proc reference_order {def_file pattern} {
+  global block
+  set handle [open $def_file]
+  set text [read $handle]
+  close $handle
+  if {![regexp {\nPINS \d+ ;(.*?)\nEND PINS} $text -> pin_text]} {
+    error "no PINS section in $def_file"
+  }
+  set places {}
+  foreach entry [lrange [split [regsub -all -line {^\s*- } $pin_text \x01] \x01] 1 end] {
+    if {![string match $pattern [lindex $entry 0]]} {
+      continue
+    }
+    if {![regexp {\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) (N|S|E|W)} $entry -> status x y orient]} {
+      error "pin entry not understood in $def_file: [string range $entry 0 80]"
+    }
+    lappend places [list [lindex $entry 0] [expr {$orient in {N S} ? $x : $y}]]
+  }
+  set order [lmap place [lsort -integer -index 1 $places] {lindex $place 0}]
+  set ports [lmap bterm [$block getBTerms] {expr {[string match $pattern [$bterm getName]] ? [$bterm getName] : [continue]}}]
+  if {[lsort $order] ne [lsort $ports]} {
+    error "pins $pattern of $def_file are not the ports $pattern of this design"
+  }
+  return $order
+}
+
 if {$pin_reference ne ""} {
   copy_pins $pin_reference
 } else {
@@ -134,6 +163,11 @@ if {$pin_reference ne ""} {
   # Egress
   set_io_pin_constraint -pin_names [get_ports out_*] \
     -region bottom:[format %.3f [expr {$notch_x + 2 * $core_margin}]]-[format %.3f $bottom_right]
+  if {$pin_order_reference ne ""} {
+    set order [reference_order $pin_order_reference out_*]
+    set_io_pin_constraint -group -order -pin_names $order
+    puts "egress pins as one group in the order of $pin_order_reference: [lindex $order 0] ... [lindex $order end]"
+  }
   place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
 }
 

@@ -176,6 +176,10 @@ set pin_layer_vertical M5
 # stage DEF, and its pins are copied from it.
 set pin_reference {}
 
+# A level whose pins must keep another layout's order, but not its places,
+# names that layout's pin stage DEF here; the egress pins then take its order.
+set pin_order_reference {}
+
 # Views
 # The hand-off views carry the top's name unless a level gives its own.
 set view_name {}
