@@ -18,6 +18,7 @@ include tools/eco.mk
 include tools/fec16.mk
 include tools/fec16_eco2.mk
 include tools/fec16_1g2.mk
+include tools/fec16_compact.mk
 
 .PHONY: help ci cases model-test conv-test dose-test bench function eco-function early signoff own-checks
 
@@ -40,8 +41,11 @@ help:
 	@echo "make e2-signoff  the whole sign-off of ECO 2 and its own checks"
 	@echo "make g12-final   the 1.2 GHz grade fec16_1g2 to GDS in build/fec16_1g2, g12-views its views"
 	@echo "make g12-signoff the whole sign-off of the grade and its own checks"
+	@echo "make cmp-final   the compact derivative fec16_compact to GDS in build/fec16_compact, cmp-views its views"
+	@echo "make cmp-signoff the whole sign-off of the compact derivative and its own checks"
 	@echo "make mutant-proofs  proofs that control mutants 102 and 109 cannot reach the ports (mutant-proofs-bad: bad inputs)"
-	@echo "make signoff     everything from a clean checkout to GDS, release 1.0.1, ECO 1, fec16, ECO 2 and fec16_1g2, each with the whole"
+	@echo "make signoff     everything from a clean checkout to GDS, release 1.0.1, ECO 1, fec16, ECO 2, fec16_1g2 and"
+	@echo "                 fec16_compact, each with the whole"
 	@echo "                 sign-off and the project's own checks, and the mutant proofs"
 	@echo "                 (SIGNOFF_FLAGS=--record writes the sign-off figures to runs/signoff.csv)"
 	@echo "make layout-reports  hold buffers and clock insertion delay of the final layout"
@@ -103,6 +107,22 @@ g12-check-floorplan: $(G12_LAYOUT)/place_detail.odb $(F16_LAYOUT)/place_detail.o
 
 .PHONY: eco-early e2-early g12-function g12-early g12-check-floorplan
 
+# Function checks of the compact derivative's configuration, which reads the
+# derivative's patched RTL
+cmp-function: cmp-src
+	$(SIGNOFF) run signoff/fec16_compact.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/fec16_compact_function
+
+# Constraints and taps of the compact derivative's placed layout
+cmp-early: $(CMP_LAYOUT)/place_detail.def
+	$(SIGNOFF) run signoff/fec16_compact.toml --early $< -j $(SIGNOFF_JOBS) --out build/signoff/fec16_compact_early
+
+# The compact derivative's floorplan and scan check: its own outline and
+# utilization, and the derivative's pin sides and order
+cmp-check-floorplan: $(CMP_LAYOUT)/place_detail.odb $(F16_LAYOUT)/place_detail.odb
+	LEVEL=fec16_compact ORDER_REFERENCE_DEF=$(F16_LAYOUT)/place_detail.def $(OPENROAD) -exit scripts/check_floorplan.tcl
+
+.PHONY: cmp-function cmp-early cmp-check-floorplan
+
 # Proofs that control mutants 102 and 109, which survive the sign-off
 # benches, cannot reach the ports, and the same checks on inputs they must
 # refuse
@@ -129,7 +149,8 @@ ci:
 .PHONY: ci-checks
 ci-checks: model-test conv-test dose-test function eco-function place eq-place early check_floorplan scan-test \
   xprop-test eco-early f16-function f16-place f16-eq-place f16-early f16-check-floorplan e2-function e2-place \
-  e2-eq-place e2-early g12-function g12-place g12-eq-place g12-early g12-check-floorplan
+  e2-eq-place e2-early g12-function g12-place g12-eq-place g12-early g12-check-floorplan cmp-function cmp-place \
+  cmp-eq-place cmp-early cmp-check-floorplan
 
 # Whole sign-off and the project's own checks on the final layout
 # Every check runs, and the target fails at the end if any of them failed.
@@ -138,7 +159,7 @@ ci-checks: model-test conv-test dose-test function eco-function place eq-place e
 FINAL_NETLIST := $(LAYOUT_DIR)/final.v
 SIGNOFF_OUT := build/signoff/fec
 
-signoff: final views eco-final eco-views f16-final f16-views e2-final e2-views g12-final g12-views
+signoff: final views eco-final eco-views f16-final f16-views e2-final e2-views g12-final g12-views cmp-final cmp-views
 	@mkdir -p build/own_checks
 	status=0; \
 	own() { $(MAKE) --no-print-directory $$1 > build/own_checks/$$1.log 2>&1; echo $$? > build/own_checks/$$1.status; }; \
@@ -157,7 +178,10 @@ signoff: final views eco-final eco-views f16-final f16-views e2-final e2-views g
 	$(SIGNOFF) run signoff/fec16_1g2.toml -j 8 $(SIGNOFF_FLAGS) --out $(G12_SIGNOFF_OUT) || status=1; \
 	collect e2-own-checks; \
 	own g12-own-checks & \
-	own mutant-proofs; collect g12-own-checks; \
+	$(SIGNOFF) run signoff/fec16_compact.toml -j 8 $(SIGNOFF_FLAGS) --out $(CMP_SIGNOFF_OUT) || status=1; \
+	collect g12-own-checks; \
+	own cmp-own-checks & \
+	own mutant-proofs; collect cmp-own-checks; \
 	cat build/own_checks/mutant-proofs.log; \
 	test "$$(cat build/own_checks/mutant-proofs.status)" = 0 || { echo "mutant-proofs failed"; status=1; }; \
 	exit $$status
@@ -348,3 +372,40 @@ g12-layout-reports: g12-final
 doc/fec16_1g2_layout.png: flow/picture.tcl $(G12_LAYOUT)/final.def
 	LEVEL=fec16_1g2 STAGE=final IMAGE=$@ WIDTH=720 QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/picture.tcl \
 	  > $(G12_LOGS)/readme_picture.log 2>&1 || { tail -n 30 $(G12_LOGS)/readme_picture.log; exit 1; }
+
+# The compact derivative's own checks: those of the derivative on its own
+# layout, its floorplan held to its outline and to the derivative's pin
+# order, and the equivalence of its final netlist with the patched RTL
+CMP_FINAL_NETLIST := $(CMP_LAYOUT)/final.v
+
+cmp-own-checks: cmp-final
+	status=0; \
+	$(MAKE) --no-print-directory scan-test GATE_NETLIST=$(CMP_FINAL_NETLIST) GATE_TOP=fec16 SCAN_DIR=build/verif/scan_fec16_compact || status=1; \
+	$(MAKE) --no-print-directory xprop-test GATE_NETLIST=$(CMP_FINAL_NETLIST) GATE_TOP=fec16 XPROP_DIR=build/verif/xprop_fec16_compact || status=1; \
+	$(MAKE) --no-print-directory cell-shares NETLIST=$(CMP_FINAL_NETLIST) || status=1; \
+	$(MAKE) --no-print-directory power NETLIST=$(CMP_FINAL_NETLIST) SPEF=$(wildcard $(CMP_SIGNOFF_OUT)/parasitics/TT.spef) \
+	  POWER_DIR=$(CMP)/power POWER_TOP=fec16 POWER_BENCH_LIST=$(F16)/bench.f || status=1; \
+	$(MAKE) --no-print-directory cmp-check-floorplan || status=1; \
+	$(MAKE) --no-print-directory cmp-layout-reports || status=1; \
+	$(MAKE) --no-print-directory cmp-eq-final || status=1; \
+	exit $$status
+
+.PHONY: cmp-own-checks cmp-signoff cmp-layout-reports
+cmp-signoff: cmp-final cmp-views
+	status=0; \
+	$(SIGNOFF) run signoff/fec16_compact.toml -j 8 $(SIGNOFF_FLAGS) --out $(CMP_SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory cmp-own-checks || status=1; \
+	exit $$status
+
+cmp-layout-reports: cmp-final
+	@mkdir -p $(CMP_LAYOUT)/reports
+	$(PYTHON) scripts/hold_buffers.py $(CMP_FINAL_NETLIST) | tee $(CMP_LAYOUT)/reports/hold_buffers.txt
+	test -r $(CMP_SIGNOFF_OUT)/parasitics/SS.spef || { echo "cmp-layout-reports: no SS parasitics from sign-off"; exit 1; }
+	LEVEL=fec16_compact SPEF=$(CMP_SIGNOFF_OUT)/parasitics/SS.spef $(OPENROAD) -no_init -exit scripts/clock_latency.tcl \
+	  > $(CMP_LOGS)/clock_latency.log 2>&1 || { tail -n 20 $(CMP_LOGS)/clock_latency.log; exit 1; }
+	head -n 12 $(CMP_LAYOUT)/reports/clock_latency.txt
+
+# Small picture of the routed compact derivative for the README
+doc/fec16_compact_layout.png: flow/picture.tcl $(CMP_LAYOUT)/final.def
+	LEVEL=fec16_compact STAGE=final IMAGE=$@ WIDTH=720 QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/picture.tcl \
+	  > $(CMP_LOGS)/readme_picture.log 2>&1 || { tail -n 30 $(CMP_LOGS)/readme_picture.log; exit 1; }
