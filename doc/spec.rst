@@ -1198,6 +1198,204 @@ headers name the level, while the RTL and the sign-off layout keep the top
 ``fec16``. A chip that takes the derivative's views by mistake then fails
 its own netlist and LVS checks against the grade's cell.
 
+The compact derivative (fec16_compact)
+--------------------------------------
+
+The chip's next floorplan gives the block 15% less area. The level
+``fec16_compact`` lays out the netlist of ``fec16`` (its patched RTL,
+synthesized netlist and constraints unchanged, revision 0, 941 ps) in an L
+of the same proportions within the specification's bounding box of
+38,070 um2, 85% of the derivative's, with its pin sides and order, signals
+on M1 to M7 and its spares. The level settings
+(``flow/levels/fec16_compact.tcl``) read those of ``fec16`` and change the
+outline, the egress pin order and the views' name. The figures below come
+from the level's first layout (``make cmp-final`` on commit 8ad1f79) and
+the derivative's layout in the same build folder (``make f16-final``).
+
+Outline on the placement grid
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The height steps by two rows (0.54 um), so that the top and bottom rails
+match, and W = 1.5 H. The limit allows H up to sqrt(38,070 / 1.5) =
+159.31 um, and the tallest step is 295 x 0.54 = 159.30 um. W = 238.95 um
+lies on the site grid, since 1.5 x 0.54 um is 15 sites. The box takes
+38,064.7 um2, 15.0% less than the derivative's, and the next step would
+take 38,323 um2. The notch is 0.4 W = 95.58 um wide, and 0.45 H is rounded
+to 266 rows, 71.82 um, so the inner corner lies at (143.37, 87.48).
+
+================================  ======================  ======================
+Figure                            ``fec16``               ``fec16_compact``
+================================  ======================  ======================
+Bounding box (um)                 259.20 x 172.80         238.95 x 159.30
+Notch (um)                        103.68 x 77.76          95.58 x 71.82
+Upper arm, die and core height    77.76 and 76.68 um      71.82 and 70.74 um
+Lower arm, die and core height    95.04 and 92.88 um      87.48 and 85.32 um
+L-shaped core                     35,799.1 um2            30,344.6 um2
+Utilization over the L            53.9%, placed 55.4%     63.6%, placed 65.3%
+Core of the bounding box          43,861.3 um2            37,209.2 um2
+Utilization over that core        44.0%, placed 45.3%     51.9%, placed 53.3%
+================================  ======================  ======================
+
+The area to place is the derivative's: logic with its 16,384 flops at
+scan-flop area (10,531.9 um2), one hold buffer for each of the 982 SRAM
+inputs (71.6 um2) and the macros (8,707.8 um2), 19,311.3 um2 in all. The
+placed figures count every cell but the fillers, as the floorplan check
+does. The standard cells fill 67% of the rows outside the macro halos, so
+the global placer raises its target density from 0.62 to 0.65 by itself
+and fills every free row evenly, the tile store's channels included.
+
+Macro places and channels
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The macro stage's rules are unchanged, with a 5 um halo on every macro.
+
+* The 84 um tile-store SRAMs never fitted in the upper arm, whose core is
+  now 70.74 um tall. They stay top-aligned in the left part of the L, from
+  x = 1.08 to 116.94 um with their two 12 um channels, near the ingress,
+  which writes the density beats. The top snaps down to the 2.16 um grid
+  at 157.44 um, so they reach 14.04 um below the notch line (8.64 um in
+  ``fec16``), and their halo ends at y = 68.44 um. Ingress and configuration
+  keep 20.35 um between the last pair's halo and the notch (32.5 um).
+* The row-pass SRAM stands in R0 in the lower-right corner, from y = 2.16
+  to 86.16 um, 0.24 um under the core edge at the notch. One step lower
+  that edge would fall to 86.13 um, so 159.30 um is also the least height
+  on the grid that holds this SRAM. Its upper halo lies in the notch. The
+  collector (rounders and transpose buffer) is placed beside it.
+* The map SRAMs hang from the notch's lower edge as a facing pair, above
+  the dose unit and near the egress pins. The arm's 95.58 um of core less
+  three 16.72 um macros, the first map's back halo (5 um), two pin gaps of
+  10 um and the 12 um row-pass channel leaves 8.42 um, or 8.35 um on sites.
+  The arm is 8.10 um narrower and only this channel gives way, so it
+  halves from 16.45 um, but it keeps above the floor of 5 um, with room
+  for both maps' output registers and a hold buffer on each of 148 inputs.
+* The queue's register file stands in R0 just left of the inner corner,
+  back to back with the first map SRAM, between the ingress that pushes
+  entries and the dose unit that pops them.
+
+================================  ======  ==================  ==================
+Macro                             Orient  ``fec16`` (um)      ``fec16_compact``
+================================  ======  ==================  ==================
+``u_tile_store.u_buffer0_even``   MY      (1.080, 86.400)     (1.080, 73.440)
+``u_tile_store.u_buffer0_odd``    R0      (39.798, 86.400)    (39.798, 73.440)
+``u_tile_store.u_buffer1_even``   MY      (61.506, 86.400)    (61.506, 73.440)
+``u_tile_store.u_buffer1_odd``    R0      (100.224, 86.400)   (100.224, 73.440)
+``u_conv.u_row_pass_buffer``      R0      (241.380, 2.160)    (221.130, 2.160)
+``u_shot_queue.u_queue_memory``   R0      (146.070, 58.320)   (133.920, 51.840)
+``u_map_store.u_map0``            MY      (159.408, 51.840)   (147.258, 43.200)
+``u_map_store.u_map1``            R0      (202.608, 51.840)   (182.358, 43.200)
+================================  ======  ==================  ==================
+
+Words round the corner
+~~~~~~~~~~~~~~~~~~~~~~
+
+The 128-bit density words run down from the tile store's channels into the
+operand window, which is placed under the tile store. Lane groups 0, 1
+and 3 lie in the lower-left block, and 649 of the 930 named cells of
+group 2 sit in the first pair's channel. Results pass the collector into
+the row-pass SRAM, and in the column pass its 128-bit partial-sum words
+run back along the lower band, under the queue and map SRAMs and round the
+inner corner, to the window, about 140 um (190 um in ``fec16``). Map words
+go from the collector into the map channel, and the dose unit reads
+them from below. The band under the map halos is 37.1 um tall (45.8 um).
+
+The route stage's global routing finds its tightest area at (110.6, 153.9)
+to (112.9, 156.2) um, at 104% of what detailed routing can fill (119% in
+the estimate after placement), with 0.2% of the die above 100% (``fec16``:
+105% at (41.0, 93.5) um, also 0.2%). The spot lies over the fourth tile
+SRAM near the top edge, where M6 is the only horizontal layer. The likely
+cause is the configuration unit, split between the second pair's channel
+(612 of its 1,384 named cells) and the strip beside the notch (698).
+
+Pin places
+~~~~~~~~~~
+
+The pins follow the derivative's rules and keep its order on every edge:
+ingress in bit order with the controls in the middle, clock, reset and scan
+below the tile store, and egress on the bottom edge as one group. Only the places
+change, since the edges are shorter. The ingress pitch falls from 0.552 to
+0.507 um and the left pitch from 2.935 to 2.455 um, while the egress group
+keeps its distance from the inner corner.
+
+==============================  ===========  =====================  =====================
+Pins                            Edge, layer  ``fec16`` (um)         ``fec16_compact``
+==============================  ===========  =====================  =====================
+``in_*`` (133)                  Notch, M4    y 97.50 to 170.36      y 89.92 to 156.88
+Clock, reset and scan (27)      Left, M4     y 3.61 to 79.93        y 3.37 to 67.21
+``out_*`` (67), one group       Bottom, M5   x 157.74 to 164.08     x 145.55 to 151.88
+==============================  ===========  =====================  =====================
+
+The notch is 8.10 um narrower and 5.94 um shorter, and the 376 ps input
+delay assumes abutment, so the chip must draw its neighbour for this notch.
+
+Power grid and IR drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+The grid is the derivative's (M1 and M2 rails, straps on M5, M6 and M7),
+with the macro grid's M5 straps over each SRAM at its new place, fed where
+the chip's M8 straps cross the M7 straps every 40 um. The same current
+(macros at 13.4 mW) flows into an L 15% smaller, so each feed carries about
+18% more. ``fec16`` measured 1.11% on VDD and 0.92% on VSS at sign-off,
+and we expect about 1.3%, well under 3%. The figure comes from the level's
+sign-off (see `Result of the compact derivative`_).
+
+Spare grid
+~~~~~~~~~~
+
+The 11 by 7 grid has pitches of 238.95 / 11 = 21.72 um and 159.30 / 7 =
+22.76 um. Without the 12 centres in the notch it gives 65 clusters, 715
+spare gates and 130 ties as in ``fec16``, 1.15% of the first layout's
+62,095 standard cells, the derivative's share. A grid point reaches
+10.86 + 11.38 = 22.24 um, and clusters on an SRAM or a halo move by at
+most 22.2 um, into the tile store's channels or beside the SRAMs. Counted along
+the placed rows every 5 um, no point lies more than about 22 um from a
+cluster, within the 26 um that the floorplan check holds.
+
+Trial layout
+~~~~~~~~~~~~
+
+These are the flow's own figures at SS (estimated wires up to global
+routing, then the flow's extraction), not sign-off's.
+
+===================================  ===================  ===================
+Stage                                ``fec16``            ``fec16_compact``
+===================================  ===================  ===================
+Placed, ideal clocks, setup          +45.0 ps             +23.7 ps
+Behind the tree and repair, setup    +17.7 ps             +19.0 ps
+Global routing and repair, setup     +19.8 ps             +19.5 ps
+Routed repair, setup                 +26.7 ps             +24.2 ps
+Routed repair, hold at FF and SS     +6.1 and +12.6 ps    +6.1 and +17.8 ps
+===================================  ===================  ===================
+
+Most of the 21 ps gap after placement is the repair. Before it the worst
+path of both was a lane's ``partial_sum_q`` to ``product_q``, at +20.1 ps
+here against +27.0 ps, and the derivative's repair rebuilt 284 cones while
+here that step was taken back. From the clock tree on the two lie within
+3 ps. The routed worst path here is in the configuration unit's sums.
+
+Global-route usage rises by a fifth, since the same nets (592,393 um of
+wire against 600,085 um) get 18% fewer tracks. The overflow stays at zero.
+
+=====================  ======  ======  ======  ======  ======  ======  ======
+Usage                  M2      M3      M4      M5      M6      M7      All
+=====================  ======  ======  ======  ======  ======  ======  ======
+``fec16``              11.76%  22.05%  27.75%  12.26%  25.66%  10.64%  18.62%
+``fec16_compact``      15.29%  27.62%  32.13%  15.41%  28.33%  12.92%  22.35%
+=====================  ======  ======  ======  ======  ======  ======  ======
+
+Result of the compact derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==========================================  ===========  =================  ==================
+Figure                                      Limit        ``fec16``          ``fec16_compact``
+==========================================  ===========  =================  ==================
+Bounding box                                38,070 um2   44,789.8 um2       pending sign-off
+Setup, ``func``, SS                         At least 0   +33.8 ps           pending sign-off
+Hold, FF and SS                             At least 0   +4.0 and +12.6 ps  pending sign-off
+Port registers from the mean clock arrival  47 ps        11 ps              pending sign-off
+Static IR drop, VDD and VSS                 3%           1.11% and 0.92%    pending sign-off
+Map cycles                                  3,600        3,264              pending sign-off
+==========================================  ===========  =================  ==================
+
 Floorplan
 ---------
 
