@@ -22,6 +22,11 @@ set chain_spread 0.10
 set scan_enable_fanout_limit 24
 set layer_limit 7
 
+# A level sized from an area limit rather than at 54 % gives its own band.
+if {[info exists floorplan_utilization_band]} {
+  lassign $floorplan_utilization_band utilization_low utilization_high
+}
+
 read_lef $tech_lef
 foreach flavour $threshold_flavours {
   read_lef $lef_dir/asap7sc7p5t_28_${flavour}_1x_220121a.lef
@@ -111,6 +116,13 @@ if {$outline_ok} {
   verdict outline 0 "die is not an L: [llength $points] corners"
   set notch_x $width
   set notch_y $height
+}
+
+# Bounding box against the level's area limit
+if {[info exists outline_area_limit]} {
+  set box_area [expr {$width * $height}]
+  verdict outline_area [expr {$box_area <= $outline_area_limit}] \
+    [format "bounding box %.2f x %.2f um, %.1f um2 (limit %.1f um2)" $width $height $box_area $outline_area_limit]
 }
 
 # Utilization over the L
@@ -871,13 +883,367 @@ if {[info exists ::env(REFERENCE_DEF)]} {
     "[dict size $spares] spare cells with the masters and places of $reference_name"}]
 }
 
+# Pin sides and order, pin layers and spare share of another layout
+# A level that keeps another layout's pins in an outline of its own names
+# that layout's DEF in ORDER_REFERENCE_DEF. Both DEFs are read as text. The
+# reader stops at any entry it does not know, so that nothing goes unread.
+proc def_statements {text section} {
+  set start [string first "\n$section " $text]
+  set end [string first "\nEND $section" $text]
+  if {$start < 0 || $end < $start} {
+    error "no $section section"
+  }
+  set body [string range $text [expr {$start + 1}] [expr {$end - 1}]]
+  if {![regexp "^$section (\\d+) ;(.*)$" $body -> count body]} {
+    error "no count in the $section header"
+  }
+  set parts [split $body ";"]
+  if {[string trim [lindex $parts end]] ne ""} {
+    error "unterminated $section entry [string range [string trim [lindex $parts end]] 0 60]"
+  }
+  set statements [lmap part [lrange $parts 0 end-1] {regexp -all -inline {\S+} $part}]
+  if {[llength $statements] != $count} {
+    error "$section holds [llength $statements] entries, its header $count"
+  }
+  return $statements
+}
+
+proc orient_point {orient x y} {
+  switch -- $orient {
+    N {return [list $x $y]}
+    S {return [list [expr {-$x}] [expr {-$y}]]}
+    W {return [list [expr {-$y}] $x]}
+    E {return [list $y [expr {-$x}]]}
+    FN {return [list [expr {-$x}] $y]}
+    FS {return [list $x [expr {-$y}]]}
+    FW {return [list $y $x]}
+    FE {return [list [expr {-$y}] [expr {-$x}]]}
+  }
+  error "orientation $orient"
+}
+
+# Returns {name use layers box}; the box is empty for an unplaced pin.
+proc def_pin {tokens} {
+  set entry [string range [join $tokens] 0 80]
+  if {[lindex $tokens 0] ne "-" || [llength $tokens] < 2} {
+    error "pin entry $entry"
+  }
+  set name [lindex $tokens 1]
+  set use SIGNAL
+  set layers {}
+  set shapes {}
+  set box {}
+  set index 2
+  while {$index < [llength $tokens]} {
+    set keyword [lindex $tokens [expr {$index + 1}]]
+    if {[lindex $tokens $index] ne "+"} {
+      error "pin $name: [lindex $tokens $index] in $entry"
+    }
+    set fields [join [lrange $tokens [expr {$index + 2}] [expr {$index + 10}]]]
+    switch -- $keyword {
+      NET - DIRECTION - USE {
+        if {$keyword eq "USE"} {
+          set use [lindex $tokens [expr {$index + 2}]]
+        }
+        incr index 3
+      }
+      SPECIAL - PORT {
+        incr index 2
+      }
+      LAYER {
+        if {![regexp {^(\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)$} $fields -> layer x0 y0 x1 y1]} {
+          error "pin $name: LAYER $fields"
+        }
+        lappend layers $layer
+        lappend shapes [list $x0 $y0 $x1 $y1]
+        incr index 11
+      }
+      PLACED - FIXED - COVER {
+        if {![regexp {^\( (-?\d+) (-?\d+) \) (\S+)} $fields -> x y orient]} {
+          error "pin $name: $keyword $fields"
+        }
+        foreach shape $shapes {
+          lassign $shape x0 y0 x1 y1
+          lassign [orient_point $orient $x0 $y0] ax ay
+          lassign [orient_point $orient $x1 $y1] bx by
+          set corners [list [expr {$x + min($ax, $bx)}] [expr {$y + min($ay, $by)}] \
+                            [expr {$x + max($ax, $bx)}] [expr {$y + max($ay, $by)}]]
+          if {$box eq ""} {
+            set box $corners
+          }
+          set box [list [expr {min([lindex $box 0], [lindex $corners 0])}] [expr {min([lindex $box 1], [lindex $corners 1])}] \
+                        [expr {max([lindex $box 2], [lindex $corners 2])}] [expr {max([lindex $box 3], [lindex $corners 3])}]]
+        }
+        set shapes {}
+        incr index 7
+      }
+      default {
+        error "pin $name: + $keyword"
+      }
+    }
+  }
+  return [list $name $use [lsort -unique $layers] $box]
+}
+
+# Edges of the die polygon as {label vertical at from to}
+proc die_edges {points} {
+  set xs [lmap {x y} $points {set x}]
+  set ys [lmap {x y} $points {set y}]
+  set left [tcl::mathfunc::min {*}$xs]
+  set right [tcl::mathfunc::max {*}$xs]
+  set bottom [tcl::mathfunc::min {*}$ys]
+  set top [tcl::mathfunc::max {*}$ys]
+  set edges {}
+  foreach {x0 y0} $points {x1 y1} [concat [lrange $points 2 end] [lrange $points 0 1]] {
+    if {$x0 == $x1} {
+      set label [expr {$x0 == $left ? "left edge" : $x0 == $right ? "right edge" : "notch edge"}]
+      lappend edges [list $label 1 $x0 [expr {min($y0, $y1)}] [expr {max($y0, $y1)}]]
+    } elseif {$y0 == $y1} {
+      set label [expr {$y0 == $bottom ? "bottom edge" : $y0 == $top ? "top edge" : "notch base"}]
+      lappend edges [list $label 0 $y0 [expr {min($x0, $x1)}] [expr {max($x0, $x1)}]]
+    } else {
+      error "die edge ($x0 $y0) to ($x1 $y1) is not on the grid axes"
+    }
+  }
+  return $edges
+}
+
+# A pin belongs to the nearest edge within reach whose span holds its
+# centre; its place is along that edge.
+proc pin_side {box edges reach} {
+  if {$box eq ""} {
+    return {unplaced 0}
+  }
+  lassign $box x0 y0 x1 y1
+  set centre_x [expr {($x0 + $x1) / 2.0}]
+  set centre_y [expr {($y0 + $y1) / 2.0}]
+  set best {}
+  foreach edge $edges {
+    lassign $edge label vertical at from to
+    if {$vertical} {
+      lassign [list $x0 $x1 $centre_y $centre_y] low high along position
+    } else {
+      lassign [list $y0 $y1 $centre_x $centre_x] low high along position
+    }
+    set distance [expr {$at >= $low && $at <= $high ? 0 : min(abs($low - $at), abs($high - $at))}]
+    if {$along >= $from && $along <= $to && $distance <= $reach && ($best eq "" || $distance < [lindex $best 2])} {
+      set best [list $label $position $distance]
+    }
+  }
+  return [expr {$best eq "" ? {{no edge} 0} : [lrange $best 0 1]}]
+}
+
+proc read_order_def {file} {
+  global spare_cluster
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  if {![regexp {\nUNITS DISTANCE MICRONS (\d+) ;} $text -> units]} {
+    error "no UNITS DISTANCE MICRONS"
+  }
+  if {![regexp {\nDIEAREA((?: \( -?\d+ -?\d+ \))+) ;} $text -> corners]} {
+    error "no DIEAREA"
+  }
+  set points [regexp -all -inline -- {-?\d+} $corners]
+  if {[llength $points] == 4} {
+    lassign $points x0 y0 x1 y1
+    set points [list $x0 $y0 $x1 $y0 $x1 $y1 $x0 $y1]
+  }
+  set edges [die_edges $points]
+
+  # Signal pins
+  set reach [expr {0.2 * $units}]
+  set pins [dict create]
+  foreach tokens [def_statements $text PINS] {
+    lassign [def_pin $tokens] name use layers box
+    if {$use ni {POWER GROUND}} {
+      dict set pins $name [concat [pin_side $box $edges $reach] [list $layers]]
+    }
+  }
+
+  # Spares and standard cells, counted as spare_count counts them
+  set functions [lmap {function master count} $spare_cluster {set function}]
+  set db [ord::get_db]
+  set kinds [dict create]
+  set gates 0
+  set clusters [dict create]
+  set standard 0
+  set misnamed {}
+  foreach tokens [def_statements $text COMPONENTS] {
+    lassign $tokens dash name master
+    if {$dash ne "-" || [llength $tokens] < 3} {
+      error "component entry [string range [join $tokens] 0 80]"
+    }
+    set index 3
+    while {$index < [llength $tokens]} {
+      set keyword [lindex $tokens [expr {$index + 1}]]
+      set fields [join [lrange $tokens [expr {$index + 2}] [expr {$index + 7}]]]
+      if {[lindex $tokens $index] ne "+"} {
+        error "component $name: [lindex $tokens $index]"
+      } elseif {$keyword in {PLACED FIXED COVER} && [regexp {^\( -?\d+ -?\d+ \) (N|S|E|W|FN|FS|FE|FW)( |$)} $fields]} {
+        incr index 7
+      } elseif {$keyword in {SOURCE WEIGHT} && [llength $tokens] > $index + 2} {
+        incr index 3
+      } elseif {$keyword eq "UNPLACED"} {
+        incr index 2
+      } elseif {$keyword eq "HALO" && [regexp {^(\d+ \d+ \d+ \d+)( |$)} $fields]} {
+        incr index 6
+      } else {
+        error "component $name: + $keyword $fields"
+      }
+    }
+    if {![dict exists $kinds $master]} {
+      set found [$db findMaster $master]
+      if {$found eq "NULL"} {
+        error "component $name of unknown master $master"
+      }
+      dict set kinds $master [expr {[string match FILLER* $master] || [$found isBlock] ? "other" :
+                                    [regexp {^(TAPCELL|FILLER|DECAP)} $master] ? "physical" : "standard"}]
+    }
+    set kind [dict get $kinds $master]
+    if {$kind eq "other"} {
+      continue
+    }
+    if {[regexp {^spare_(\d+)_([a-z0-9]+)(_\d+)?$} $name -> number function]} {
+      dict set clusters $number 1
+      if {$function in $functions} {
+        incr gates
+      }
+    } elseif {[string match spare_* $name]} {
+      lappend misnamed $name
+    } elseif {$kind eq "standard"} {
+      incr standard
+    }
+  }
+  return [dict create pins $pins spares [list $gates [dict size $clusters] $standard $misnamed]]
+}
+
+# Names along each edge, left to right or bottom to top
+proc edge_sequences {pins} {
+  set members [dict create]
+  dict for {name pin} $pins {
+    dict lappend members [lindex $pin 0] [list [lindex $pin 1] $name]
+  }
+  set sequences [dict create]
+  dict for {side list} $members {
+    set list [lsort -real -index 0 [lsort -dictionary -index 1 $list]]
+    dict set sequences $side [lmap item $list {lindex $item 1}]
+  }
+  return $sequences
+}
+
+if {[info exists ::env(ORDER_REFERENCE_DEF)]} {
+  set reference_file $::env(ORDER_REFERENCE_DEF)
+  set reference_name [file tail [file dirname [file dirname $reference_file]]]
+  set read_faults {}
+  foreach {key file} [list layout $def_file reference $reference_file] {
+    if {[catch {read_order_def $file} result]} {
+      lappend read_faults "cannot read $file: $result"
+    } else {
+      set order_view($key) $result
+    }
+  }
+  if {[llength $read_faults] > 0} {
+    foreach name {pin_order pin_layers spare_share} {
+      verdict $name 0 [join $read_faults {; }]
+    }
+  } else {
+    set pins [dict get $order_view(layout) pins]
+    set reference_pins [dict get $order_view(reference) pins]
+    set names [lsort -dictionary [lsort -unique [concat [dict keys $pins] [dict keys $reference_pins]]]]
+
+    # Sides
+    set side_faults {}
+    foreach name $names {
+      set side [expr {[dict exists $pins $name] ? [lindex [dict get $pins $name] 0] : "absent"}]
+      set reference_side [expr {[dict exists $reference_pins $name] ? [lindex [dict get $reference_pins $name] 0] : "absent"}]
+      if {$side ne $reference_side || ![string match *edge $side] && $side ne "notch base"} {
+        lappend side_faults "$name: $side here, $reference_side in $reference_name"
+      }
+    }
+
+    # Order along each edge
+    set sequences [edge_sequences $pins]
+    set reference_sequences [edge_sequences $reference_pins]
+    set order_faults {}
+    set edge_counts {}
+    foreach side [lsort -unique [concat [dict keys $sequences] [dict keys $reference_sequences]]] {
+      set here [expr {[dict exists $sequences $side] ? [dict get $sequences $side] : {}}]
+      set there [expr {[dict exists $reference_sequences $side] ? [dict get $reference_sequences $side] : {}}]
+      set direction [expr {$side in {{bottom edge} {top edge} {notch base}} ? "from the left" : "from the bottom"}]
+      lappend edge_counts "$side [llength $there]"
+      for {set index 0} {$index < max([llength $here], [llength $there])} {incr index} {
+        set mine [lindex $here $index]
+        set theirs [lindex $there $index]
+        if {$mine ne $theirs} {
+          lappend order_faults [format "%s, pin %d %s: %s here, %s in %s" $side [expr {$index + 1}] $direction \
+            [expr {$mine eq "" ? "none" : $mine}] [expr {$theirs eq "" ? "none" : $theirs}] $reference_name]
+          break
+        }
+      }
+    }
+    set order_ok [expr {[llength $side_faults] == 0 && [llength $order_faults] == 0 && [dict size $pins] > 0}]
+    if {$order_ok} {
+      set detail "[join $edge_counts {, }] pins in the order of $reference_name, every signal pin on the side it has in $reference_name"
+    } else {
+      set detail [join [concat [lrange $side_faults 0 0] $order_faults] {; }]
+      if {[llength $side_faults] > 1} {
+        set detail "[llength $side_faults] pins off their side, first $detail"
+      }
+    }
+    verdict pin_order $order_ok $detail
+
+    # Layers
+    set layer_faults {}
+    set layer_counts [dict create]
+    foreach name $names {
+      set layers [expr {[dict exists $pins $name] ? [join [lindex [dict get $pins $name] 2] /] : "absent"}]
+      set reference_layers [expr {[dict exists $reference_pins $name] ? [join [lindex [dict get $reference_pins $name] 2] /] : "absent"}]
+      if {$layers ne $reference_layers || $layers in {absent {}}} {
+        lappend layer_faults "$name: [expr {$layers eq "" ? "none" : $layers}] here, [expr {$reference_layers eq "" ? "none" : $reference_layers}] in $reference_name"
+      }
+      dict incr layer_counts $layers
+    }
+    verdict pin_layers [expr {[llength $layer_faults] == 0 && [dict size $pins] > 0}] [expr {[llength $layer_faults] ?
+      "[lindex $layer_faults 0][expr {[llength $layer_faults] > 1 ? ", [llength $layer_faults] pins in all" : ""}]" :
+      "[dict size $pins] signal pins on the layers of $reference_name ([join [lmap {layer count} $layer_counts {string cat "$layer $count"}] {, }])"}]
+
+    # Spare share
+    # The share may move with the standard cell count, which repairs change.
+    set share_tolerance 0.05
+    lassign [dict get $order_view(layout) spares] gates clusters standard misnamed
+    lassign [dict get $order_view(reference) spares] reference_gates reference_clusters reference_standard reference_misnamed
+    set share [expr {$standard ? 100.0 * $gates / $standard : 0.0}]
+    set reference_share [expr {$reference_standard ? 100.0 * $reference_gates / $reference_standard : 0.0}]
+    set share_ok [expr {$gates == $reference_gates && $clusters == $reference_clusters && $standard > 0 &&
+                        $reference_standard > 0 && abs($share - $reference_share) <= $share_tolerance &&
+                        [llength $misnamed] == 0 && [llength $reference_misnamed] == 0}]
+    set detail [format "%d spare gates in %d clusters, %.3f %% of %d standard cells, %s %d in %d, %.3f %% of %d (within %.2f points)" \
+      $gates $clusters $share $standard $reference_name $reference_gates $reference_clusters $reference_share \
+      $reference_standard $share_tolerance]
+    if {[llength $misnamed] || [llength $reference_misnamed]} {
+      append detail ", misnamed: [join [lrange [concat $misnamed $reference_misnamed] 0 3] {, }]"
+    }
+    verdict spare_share $share_ok $detail
+  }
+}
+
 # Flow settings
+# An outline taken from an area limit must fit it at the set height; the
+# sizing target then plays no part.
+if {[info exists outline_area_limit]} {
+  set sizing_ok [expr {$outline_height ne "" && $outline_aspect * $outline_height * $outline_height <= $outline_area_limit}]
+  set sizing [format "outline from the area limit of %.0f um2" $outline_area_limit]
+} else {
+  set sizing_ok [expr {100.0 * $target_utilization >= $utilization_low && 100.0 * $target_utilization <= $utilization_high}]
+  set sizing [format "sizing for %.0f %%" [expr {100.0 * $target_utilization}]]
+}
 set settings_ok [expr {$macro_halo >= $halo_target && $tile_channel >= $tile_channel_target &&
                        $scan_chain_count == $chain_target && $outline_aspect == $aspect_target &&
                        $notch_width_share == $notch_width_target && $notch_height_share == $notch_height_target &&
-                       100.0 * $target_utilization >= $utilization_low && 100.0 * $target_utilization <= $utilization_high}]
-verdict settings $settings_ok [format "halo %.1f um, tile channel %.1f um, %d chains, sizing for %.0f %%" \
-  $macro_halo $tile_channel $scan_chain_count [expr {100.0 * $target_utilization}]]
+                       $sizing_ok}]
+verdict settings $settings_ok [format "halo %.1f um, tile channel %.1f um, %d chains, %s" \
+  $macro_halo $tile_channel $scan_chain_count $sizing]
 
 # Routing layers
 set grid_layer 0
