@@ -1207,8 +1207,9 @@ synthesized netlist and constraints unchanged, revision 0, 941 ps) in an L
 of the same proportions within the specification's bounding box of
 38,070 um2, 85% of the derivative's, with its pin sides and order, signals
 on M1 to M7 and its spares. The level settings
-(``flow/levels/fec16_compact.tcl``) read those of ``fec16`` and change the
-outline, the egress pin order and the views' name. The figures below come
+(``flow/levels/fec16_compact.tcl``) read those of ``fec16``, set the
+outline from the area limit, take the egress pin order from the
+derivative's pin stage and rename the views. The figures below come
 from the level's first layout (``make cmp-final`` on commit 8ad1f79) and
 the derivative's layout in the same build folder (``make f16-final``).
 
@@ -1244,6 +1245,10 @@ does. The standard cells fill 67% of the rows outside the macro halos, so
 the global placer raises its target density from 0.62 to 0.65 by itself
 and fills every free row evenly, the tile store's channels included.
 
+The 54% start of `Outline and utilization`_ does not apply to this level.
+Its floorplan check holds the bounding box to the limit of 38,070 um2 and
+the utilization over the L to a band of 62% to 68%.
+
 Macro places and channels
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1252,10 +1257,11 @@ The macro stage's rules are unchanged, with a 5 um halo on every macro.
 * The 84 um tile-store SRAMs never fitted in the upper arm, whose core is
   now 70.74 um tall. They stay top-aligned in the left part of the L, from
   x = 1.08 to 116.94 um with their two 12 um channels, near the ingress,
-  which writes the density beats. The top snaps down to the 2.16 um grid
-  at 157.44 um, so they reach 14.04 um below the notch line (8.64 um in
-  ``fec16``), and their halo ends at y = 68.44 um. Ingress and configuration
-  keep 20.35 um between the last pair's halo and the notch (32.5 um).
+  which writes the density beats. Their origin snaps down to the 2.16 um
+  grid at y = 73.44 um, with the top at 157.44 um, so they reach 14.04 um
+  below the notch line (8.64 um in ``fec16``), and their halo ends at
+  y = 68.44 um. Ingress and configuration keep 20.35 um between the last
+  pair's halo and the notch (32.5 um).
 * The row-pass SRAM stands in R0 in the lower-right corner, from y = 2.16
   to 86.16 um, 0.24 um under the core edge at the notch. One step lower
   that edge would fall to 86.13 um, so 159.30 um is also the least height
@@ -1264,10 +1270,14 @@ The macro stage's rules are unchanged, with a 5 um halo on every macro.
 * The map SRAMs hang from the notch's lower edge as a facing pair, above
   the dose unit and near the egress pins. The arm's 95.58 um of core less
   three 16.72 um macros, the first map's back halo (5 um), two pin gaps of
-  10 um and the 12 um row-pass channel leaves 8.42 um, or 8.35 um on sites.
+  10 um and the 12 um row-pass channel leaves 8.42 um. Between the placed
+  halos it is 8.38 um, since ``u_map0`` snaps left to the site grid. The
+  macro stage prints 8.35 um, because it measures from that macro's edge
+  before the snap, which only makes its test against the floor stricter.
   The arm is 8.10 um narrower and only this channel gives way, so it
-  halves from 16.45 um, but it keeps above the floor of 5 um, with room
-  for both maps' output registers and a hold buffer on each of 148 inputs.
+  halves from the derivative's 16.48 um, but it keeps above the floor of
+  5 um, with room for both maps' output registers and a hold buffer on
+  each of 148 inputs.
 * The queue's register file stands in R0 just left of the inner corner,
   back to back with the first map SRAM, between the ingress that pushes
   entries and the dose unit that pops them.
@@ -1394,7 +1404,25 @@ Hold, FF and SS                             At least 0   +4.0 and +12.6 ps  pend
 Port registers from the mean clock arrival  47 ps        11 ps              pending sign-off
 Static IR drop, VDD and VSS                 3%           1.11% and 0.92%    pending sign-off
 Map cycles                                  3,600        3,264              pending sign-off
+SLVT share of cells                         35% or less  8.8%               pending sign-off
+Flops behind clock gates                    90% or more  99.8%              pending sign-off
+Full load, TT, standard cells                            35.349 mW          pending sign-off
+Partial load                                40% of full  9.555 mW, 27.0%    pending sign-off
+Idle                                        15% of full  0.749 mW, 2.1%     pending sign-off
 ==========================================  ===========  =================  ==================
+
+The layout moves the SLVT share and the power even on an unchanged netlist,
+through its repair, hold buffers and wires. ``fec16`` itself went from
+8.9% to 8.8% SLVT and from 981 to 1,181 hold buffers when it was laid out
+again with its spares. The project's cell share check and power table
+therefore hold these rows on the level's own final layout, at 941 ps.
+
+Status packets carry revision 0, as in ``fec16``, because the compact
+derivative is a new layout without a metal-only change and passes the
+derivative's testbench unchanged. The chip knows it by its cell name
+``fec16_compact`` in the hand-off views. A metal-only change of the compact
+sends codes from 0x41 up, with bit 62 set and bit 63 clear, so that they
+never equal those of ``fec16`` (from 1) or of the grade (from 0x81).
 
 Floorplan
 ---------
