@@ -20,7 +20,10 @@ changes), worked through with only the requirements, the plan and the
 interface. R36 to R42 come from the review of the plan for the 1.2 GHz
 speed grade (FEC block specification, The 1.2 GHz speed grade), worked
 through with only the requirements, the plan, the interface and the
-grade's limits.
+grade's limits. R43 onwards come from the review of the plan for the
+compact derivative (FEC block specification, The compact derivative),
+worked through with only the requirements, the plan, the interface and
+the level's limits.
 
 .. list-table::
    :header-rows: 1
@@ -478,3 +481,69 @@ grade's limits.
        specification's fixed estimate. The derivative's idle ratio of 2.1%
        is release 1.3's (0.749 of 35.349 mW).
      - Power check of the grade
+   * - R43
+     - The compact derivative sends revision 0 like ``fec16`` and the
+       grade, and the plan gave its metal-only changes no codes. By the
+       interface's rule its first change would send 1, which ``fec16``
+       sends after ECO 2.
+     - Minor
+     - The plan gives the compact's codes, from 0x41 up with bit 62 set,
+       and says that the chip knows it by its cell name ``fec16_compact``
+       in the views. The interface's revision field and the known limits
+       do not list the compact yet: open.
+     - Sign-off bench of the level (revision 0 in every status packet)
+   * - R44
+     - The result table held no SLVT share, gated share, full, partial or
+       idle load, although a new layout moves them on the same netlist
+       (``fec16`` went from 8.9% to 8.8% SLVT and from 981 to 1,181 hold
+       buffers with its spares). A compact layout over 40% partial load
+       would still show a complete table.
+     - Moderate
+     - The table has the five rows with their limits, pending sign-off,
+       and the plan says that the cell share check and the power table
+       hold them on the level's final layout at 941 ps. That both run on
+       this level: open.
+     - Own checks of the level in ``make signoff``: open
+   * - R45
+     - The level's settings say that they change the placement density,
+       but they set none. The derivative's 0.62 stays, and the global
+       placer raises it to 0.65 by itself with a warning, so the run does
+       not follow its settings. The even fill then puts 649 cells of lane
+       group 2 and 612 of the configuration unit into the tile store's
+       channels, on both sides of the tightest routing spot (104% over
+       ``u_buffer1_odd``).
+     - Minor
+     - Open. The first layout routed with no violations and met setup at
+       +24.2 ps, so the case costs margin only.
+     - Global placement and detailed routing logs of ``make cmp-final``
+       (commit 8ad1f79)
+   * - R46
+     - The plan said that the level changes the egress pin order, and also
+       that every edge keeps the derivative's order, so the shot shaper's
+       side could be drawn for a new order.
+     - Minor
+     - The plan says that the level takes the egress order from the
+       derivative's pin stage and places the pins as one group in that
+       order, as the pin stage of commit 8ad1f79 does.
+     - Floorplan check of the level (pin order against the derivative's
+       placed DEF)
+   * - R47
+     - From the plan's own macro places the map channel is 182.358 -
+       147.258 - 16.72 - 10 = 8.38 um, not 8.35 um, and the tile store's
+       top at 157.44 um is not on the 2.16 um grid.
+     - Minor
+     - The plan gives 8.38 um between the placed halos and says that the
+       macro stage's 8.35 um is measured before ``u_map0`` snaps to the
+       site grid, which keeps its floor test on the safe side. It says
+       that the tile SRAMs' origin snaps, to y = 73.44 um.
+     - Macro stage of ``make cmp-final`` (commit 8ad1f79), which stops
+       under the least map channel
+   * - R48
+     - The level runs at 63.6% utilization (65.3% placed) against the
+       specification's start at 54%, and the plan gave no bound in its
+       place, so 65.3% could be neither passed nor failed.
+     - Minor
+     - The plan states the floorplan check's figures for this level, the
+       bounding box within 38,070 um2 and utilization over the L from 62%
+       to 68%, which the level's settings give.
+     - Floorplan check of the level (outline area and utilization)
