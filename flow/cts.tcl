@@ -145,6 +145,84 @@ detailed_placement
 estimate_parasitics -placement
 router_build_clock_tree $clock_gate_buffer $clock_buffers $clock_max_skew $clock_max_slew
 global_connect
+
+# SRAM clock pins
+# The tree builder balances the SRAM clock pins with the enable gates of
+# the flops that write them, so the macros take their clock a gate's delay
+# after those flops, and the macros' 50 ps hold time then needs a hold
+# buffer on many inputs. Each macro keeps the buffer that drives its clock
+# pins alone, but that buffer's input moves up the branch by
+# sram_clock_lift tree buffers, never onto the net of a clock gate or the
+# root, whose small driver the long wire to the macro would slow. The
+# branch above then carries only one more buffer input, so the registers
+# beside the macro keep their clock. A buffer left without load is taken
+# out.
+if {$sram_clock_lift > 0} {
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $macro_masters} {
+      lappend macros $inst
+    }
+  }
+  set lifted 0
+  set removed 0
+  set kept {}
+  foreach inst $macros {
+    set leaves {}
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getName] in {clk rclk wclk} && [$iterm getNet] ne "NULL"} {
+        set leaf [driver_of [$iterm getNet]]
+        if {$leaf ne "" && $leaf ni $leaves} {
+          lappend leaves $leaf
+        }
+      }
+    }
+    foreach leaf $leaves {
+      set own 1
+      foreach load [[[$leaf findITerm Y] getNet] getITerms] {
+        if {[$load isInputSignal] && [$load getInst] ne $inst} {
+          set own 0
+        }
+      }
+      if {!$own || ![string match clkbuf_* [$leaf getName]]} {
+        lappend kept [$inst getName]
+        continue
+      }
+      for {set step 0} {$step < $sram_clock_lift} {incr step} {
+        set input [$leaf findITerm A]
+        set net [$input getNet]
+        set driver [driver_of $net]
+        if {$driver eq "" || ![string match clkbuf_* [$driver getName]]} {
+          break
+        }
+        set upper [[$driver findITerm A] getNet]
+        set upper_driver [driver_of $upper]
+        if {$upper_driver eq "" || ![string match clkbuf_* [$upper_driver getName]]} {
+          break
+        }
+        $input disconnect
+        $input connect $upper
+        incr lifted
+        set loads 0
+        foreach load [$net getITerms] {
+          if {[$load isInputSignal]} {
+            incr loads
+          }
+        }
+        if {$loads == 0 && [llength [$net getBTerms]] == 0} {
+          odb::dbInst_destroy $driver
+          odb::dbNet_destroy $net
+          incr removed
+        }
+      }
+    }
+  }
+  puts "SRAM clock buffers lifted by $lifted tree buffers in all, $removed buffers left without load removed"
+  if {[llength $kept] > 0} {
+    puts "SRAM clock pins that share their buffer, left in place: [lsort -unique $kept]"
+  }
+}
+
 detailed_placement
 check_placement -verbose
 

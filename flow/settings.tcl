@@ -352,6 +352,12 @@ set clock_gate_masters {ICGx1_ASAP7_75t_L ICGx1_ASAP7_75t_SL}
 set unit_gate_master ICGx1_ASAP7_75t_SL
 set unit_gate_pitch {3.0 2.16}
 
+# Tree buffers by which the buffer of each SRAM clock pin is hung higher
+# in its branch after the tree is built, so that the macros take their
+# clock ahead of the flops that write them. None by default: the levels
+# signed off so far keep the tree builder's tree.
+set sram_clock_lift 0
+
 # Repair after the tree
 # Hold repair may use the kit's delay cells, which the placement stages bar
 # with the other fractional cells. Behind the tree it mends only the clear
