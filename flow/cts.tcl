@@ -147,10 +147,10 @@ router_build_clock_tree $clock_gate_buffer $clock_buffers $clock_max_skew $clock
 global_connect
 
 # SRAM clock pins
-# The tree builder balances the SRAM clock pins with the enable gates of
-# the flops that write them, so the macros take their clock a gate's delay
-# after those flops, and the macros' 50 ps hold time then needs a hold
-# buffer on many inputs. Each macro keeps the buffer that drives its clock
+# The tree builder balances the SRAM clock pins with the flops that write
+# them, so under the derates a macro takes its clock some ps after those
+# flops, and the macros' 50 ps hold time then needs a hold buffer on many
+# inputs. Each macro keeps the buffer that drives its clock
 # pins alone, but that buffer's input moves up the branch by
 # sram_clock_lift tree buffers, never onto the net of a clock gate or the
 # root, whose small driver the long wire to the macro would slow. The
