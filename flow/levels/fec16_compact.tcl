@@ -1,9 +1,9 @@
 # Level fec16_compact: the derivative in a bounding box 15% smaller
 # The compact derivative is fec16's netlist at 941 ps in an L of the same
 # proportions, sized from the specification's area limit. It takes every
-# setting of fec16 except the outline, the placement density and the pins,
-# and its top keeps the derivative's name, since the derivative's bench
-# drives it unchanged.
+# setting of fec16 except the outline, the egress pin order, the SRAM clock
+# pins' place in the tree and the views' name, and its top keeps the
+# derivative's name, since the derivative's bench drives it unchanged.
 source [file join [file dirname [info script]] fec16.tcl]
 
 # Netlist
@@ -29,6 +29,18 @@ set outline_height [format %.2f [expr {floor(sqrt($outline_area_limit / $outline
 # gave the derivative, read from its pin stage, and the pin placer places
 # them as one group in that order.
 set pin_order_reference $project_dir/build/fec16/layout/pins.def
+
+# Placement
+# The block's density of 0.62 is below what the L's free rows hold at this
+# size, so the global placer raises it to a uniform 0.65 by itself
+# (GPL-0302). The level keeps that rather than pick a figure of its own.
+
+# SRAM clock pins
+# The tree builder hangs each SRAM's clock buffer two levels below the point
+# where its write flops branch off, so the macro takes its clock a few ps
+# after them and its 50 ps hold time needs buffers on most inputs. Hung two
+# tree buffers higher, the SRAMs take their clock ahead of their flops.
+set sram_clock_lift 2
 
 # Views
 set view_name fec16_compact
