@@ -206,15 +206,19 @@ Code  Status                        Tile field
 ====  ============================  =================================================
 
 The revision field tells software which metal layout it talks to. The
-block's releases, ``fec16`` and the 1.2 GHz grade ``fec16_1g2`` send 0,
-``fec16`` after ECO 2 sends 1, and each later metal-only change raises it.
-A metal-only change of the grade sends codes from 0x81 up, with bit 63
-set, so that they never equal those of ``fec16``. The grade itself sends
-0 like ``fec16``, so only its cell name in the chip tells it apart. Every status packet shows it. To read it
-without changing the kernel, software can send a configuration packet whose
-kernel sum is over the limit, such as one with every coefficient at
-0xFFFF. The kernel is rejected, the bound kernel stays as it was, and the
-status packet (code 2) carries the revision.
+block's releases, ``fec16``, the 1.2 GHz grade ``fec16_1g2`` and the
+compact derivative ``fec16_compact`` send 0, ``fec16`` after ECO 2 sends 1,
+and each later metal-only change raises it. A metal-only change of the
+grade sends codes from 0x81 up, with bit 63 set, and one of the compact
+derivative sends codes from 0x41 up, with bit 62 set and bit 63 clear, so
+that neither range meets the codes of ``fec16``, which count up from 1.
+The grade and the compact derivative send 0 like ``fec16`` and pass its
+testbench unchanged, so until their first metal-only change only their
+cell names in the chip tell them apart. Every status packet carries the
+revision. To read it without changing the kernel, software can send a
+configuration packet whose kernel sum is over the limit, such as one with
+every coefficient at 0xFFFF. The kernel is rejected, the bound kernel
+stays as it was, and the status packet (code 2) carries the revision.
 
 Status packets leave in the order of the records that raised them. Their
 place among the shots depends on timing, because the status FIFO and the
