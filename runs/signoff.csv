@@ -45,6 +45,21 @@ fec16_1g2,setup_slack_ns,0.020018
 fec16_1g2,synth_cells,55012
 fec16_1g2,timed_endpoints,72272
 fec16_1g2,wire_length_um,477193
+fec16_compact,bench_lanes,16
+fec16_compact,bench_map_cycles,3264
+fec16_compact,bench_shot_rate_pct,100
+fec16_compact,cell_area_um2,11231.5
+fec16_compact,core_area_um2,33789.5
+fec16_compact,die_area_um2,38064.7
+fec16_compact,excepted_endpoints,0
+fec16_compact,exceptions,2
+fec16_compact,hold_slack_ns,0.003805
+fec16_compact,period_ns,0.941
+fec16_compact,power_mw,67.5771
+fec16_compact,setup_slack_ns,0.030988
+fec16_compact,synth_cells,55011
+fec16_compact,timed_endpoints,72272
+fec16_compact,wire_length_um,461778
 fec16_eco2,bench_lanes,16
 fec16_eco2,bench_map_cycles,3264
 fec16_eco2,bench_shot_rate_pct,100
