@@ -873,6 +873,280 @@ carries the 833 ps clock and the grade's port delays. The read-back check
 times every port from the stand-alone SDCs, with 39.7 ps of setup and
 37.3 ps of hold at the worst port in ``func``.
 
+The compact derivative (fec16_compact)
+--------------------------------------
+
+``fec16_compact`` is the derivative ``fec16`` laid out in an L 15% smaller,
+for a chip floorplan that gives the block 38,070 um2 at most. Its RTL,
+synthesized netlist, constraints and clock (941 ps) are those of
+``fec16``, so its function, its latency in cycles, its map cycles, its shot
+rate and its port budgets are the derivative's (FEC block specification,
+The compact derivative). It keeps the derivative's pin sides and order,
+macro arrangement, grid, routing layers and 65 spare clusters, and it
+sends revision 0. What moves is the outline, every pin and macro, the M7
+straps and the clock tree, in which each SRAM's own clock buffer hangs two
+tree buffers higher (``sram_clock_lift`` of 2), so that the SRAM inputs
+take 12 hold buffers instead of 288 (run record "Hold at the SRAM
+inputs").
+
+The figures in this section come from the level's whole sign-off run with
+``--record`` on commit f070a77 (run 42) and from the own checks on the
+same build (``make cmp-own-checks``). The figures of ``fec16`` are those of
+the release 1.4 run (run record "Release 1.4 sign-off").
+
+What the chip changes for fec16_compact
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* **Cell name.** The hand-off views name the cell ``fec16_compact``, so
+  the chip's netlist instantiates ``fec16_compact`` where it had
+  ``fec16``. The RTL and the level's own layout keep the top ``fec16``, so
+  an RTL simulation uses the derivative's RTL.
+* **Outline.** The block takes a smaller L, and the short-range correction
+  block must be drawn for the new notch (`Outline of fec16_compact`_).
+* **Pins.** Every pin keeps its edge, layer and order but moves, so the
+  neighbours' pins and the chip's routes to them move too (`Pins of
+  fec16_compact`_).
+* **Power.** The block has 44 M7 straps on each rail instead of 48, and
+  the chip's M8 straps feed it at 280 points instead of 354 (`Power and IR
+  drop of fec16_compact`_).
+* **Clock.** The chip's tree must be balanced against the compact
+  derivative's own insertion delay at its port registers, which its
+  Liberty models include (`Clock of fec16_compact`_).
+* **Revision.** The compact derivative sends revision 0, as ``fec16``
+  does, so the chip tells the two apart by the cell name alone. At run time
+  software sees a difference only after a metal-only change of the compact
+  derivative, which will send codes from 0x41 up (FEC block interface,
+  Status packet).
+
+=============================================  ======================  ======================
+Figure                                         ``fec16``               ``fec16_compact``
+=============================================  ======================  ======================
+Bounding box                                   259.20 x 172.80 um,     238.95 x 159.30 um,
+                                               44,789.8 um2            38,064.7 um2
+Setup, ``func``, SS (sign-off)                 +33.8 ps                +31.0 ps
+Hold, FF and SS (sign-off)                     +4.0 and +12.6 ps       +3.8 and +15.2 ps
+Port registers from the mean arrival           11 ps                   10 ps (limit 47 ps)
+SLVT share of cells (own)                      8.8%                    9.0%
+Full, partial, idle, TT, standard cells (own)  35.349, 9.555 and       35.567, 9.568 and
+                                               0.749 mW                0.737 mW
+Static IR drop, VDD and VSS (sign-off)         1.11% and 0.92%         1.37% and 0.92%
+Standard cells without fill, decap and taps    62,051                  61,450
+Hold buffers (own)                             1,181                   524
+=============================================  ======================  ======================
+
+Sign-off runs the derivative's testbench unchanged on the compact
+derivative. It measures 3,264 cycles a map and 100 shots per 100 cycles in
+a burst, as in ``fec16``, and compares every status packet in all 64 bits,
+the revision field included.
+
+Outline of fec16_compact
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outline is the derivative's L scaled to the tallest 3:2 bounding box on
+the placement grid (steps of two rows) within 38,070 um2. The notch keeps
+the derivative's proportions, rounded to rows and sites.
+
+======================  ==================================================
+Figure                  Value
+======================  ==================================================
+Bounding box (W x H)    238.95 x 159.30 um, 38,064.7 um2
+Notch (W x H)           95.58 x 71.82 um, inner corner at (143.37, 87.48)
+Die polygon             (0, 0), (238.95, 0), (238.95, 87.48),
+                        (143.37, 87.48), (143.37, 159.30), (0, 159.30)
+Core                    The same L, 1.08 um inside the die
+L-shaped core area      30,344.6 um2
+Utilization over the L  63.6% by the sizing rule, 65.3% after placement
+======================  ==================================================
+
+The abstract ``fec16_compact.lef`` has a SIZE of 238.95 x 159.3 um, and its
+two OVERLAP rectangles, (0, 0) to (238.95, 87.48) and (0, 87.48) to
+(143.37, 159.30), cover the die polygon exactly. Against ``fec16`` the
+notch's vertical edge lies 12.15 um further left and its lower edge
+7.56 um lower, and the notch is 8.10 um narrower and 5.94 um shorter. A
+short-range correction block drawn for the derivative's notch therefore
+overlaps the compact derivative, and the 376 ps input delay still assumes
+that the two blocks abut, so the neighbour must be drawn for this notch.
+The floorplan check holds the bounding box within 38,070 um2 and the
+utilization over the L between 62% and 68%, in place of the 54% start of
+the other levels.
+
+Pins of fec16_compact
+~~~~~~~~~~~~~~~~~~~~~
+
+The pins stand on the derivative's edges and layers, in its order on every
+edge, which the floorplan check compares with the derivative's placed DEF.
+The edges are shorter, so every pin moves. Positions are pin centres, in
+um from the lower-left corner of the bounding box. The pitch is the mean
+over each group, with its range in parentheses.
+
+=======================  ===========  ==============================  ==============================
+Pins                     Edge, layer  ``fec16``                       ``fec16_compact``
+=======================  ===========  ==============================  ==============================
+``in_*`` (133)           Notch, M4    x = 155.33, y from 97.50 to     x = 143.18, y from 89.92 to
+                                      170.36 (72.86 um), pitch        156.88 (66.96 um), pitch
+                                      0.552 (0.528 to 0.576)          0.507 (0.480 to 0.528)
+``out_*`` (67), one      Bottom, M5   y = 0.04, x from 157.74 to      y = 0.04, x from 145.55 to
+group                                 164.08 (6.34 um), pitch 0.096,  151.88 (6.34 um), pitch 0.096,
+                                      allowed 157.68 to 236.38        allowed 145.53 to 216.13
+Clock, reset, scan (27)  Left, M4     x = 0.10, y from 3.61 to 79.93  x = 0.10, y from 3.37 to 67.21
+                                      (76.32 um), pitch 2.935 (2.928  (63.84 um), pitch 2.455 (2.448
+                                      to 2.976)                       to 2.496)
+=======================  ===========  ==============================  ==============================
+
+The ingress pins stand two M4 track pitches inside the notch edge, as in
+``fec16``, and the egress group keeps its distance from the inner corner
+(2.18 um against 2.22 um), so it moves 12.19 um left with the notch.
+
+Macro places of fec16_compact
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The macros keep the derivative's arrangement, orientations and 5 um halos,
+placed again from the new core edges (macro stage logs of both levels).
+The tile store keeps its x places and moves down with the top edge, and
+the other macros follow the notch and the right edge.
+
+=======================================  ======  ==================  ==================
+Macro                                    Orient  ``fec16`` (um)      ``fec16_compact``
+=======================================  ======  ==================  ==================
+``u_tile_store.u_buffer0_even.u_macro``  MY      (1.080, 86.400)     (1.080, 73.440)
+``u_tile_store.u_buffer0_odd.u_macro``   R0      (39.798, 86.400)    (39.798, 73.440)
+``u_tile_store.u_buffer1_even.u_macro``  MY      (61.506, 86.400)    (61.506, 73.440)
+``u_tile_store.u_buffer1_odd.u_macro``   R0      (100.224, 86.400)   (100.224, 73.440)
+``u_conv.u_row_pass_buffer.u_macro``     R0      (241.380, 2.160)    (221.130, 2.160)
+``u_shot_queue.u_queue_memory.u_macro``  R0      (146.070, 58.320)   (133.920, 51.840)
+``u_map_store.u_map0.u_macro``           MY      (159.408, 51.840)   (147.258, 43.200)
+``u_map_store.u_map1.u_macro``           R0      (202.608, 51.840)   (182.358, 43.200)
+=======================================  ======  ==================  ==================
+
+The channel between the map SRAMs halves, from 16.45 um to 8.35 um as the
+macro stage measures it (8.38 um between the placed halos), and stays
+above the floor of 5 um. The tile store reaches 14.04 um below the notch
+line, against 8.64 um in ``fec16``.
+
+Power and IR drop of fec16_compact
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grid is the derivative's, with straps on M5, M6 and M7 at the same
+pitch and offsets. The abstract's supply pins are the M7 straps, 44 VDD
+and 44 VSS (48 each in ``fec16``), 26 of each running the full height of
+the upper arm and 18 stopping at the notch. The IR check feeds the block
+where the chip's M8 straps cross them, every 40 um on each rail
+(``signoff/fec16_compact.sources.toml``, written from the routed DEF by
+``scripts/power_sources.tcl``).
+
+=====================  ===============================  ===============================
+Feed points            ``fec16``                        ``fec16_compact``
+=====================  ===============================  ===============================
+VDD                    200, M8 at y = 10, 50, 90, 130   140, M8 at y = 10, 50, 90, 130
+                       and 170 um
+VSS                    154, M8 at y = 30, 70, 110 and   140, M8 at y = 30, 70, 110 and
+                       150 um                           150 um
+=====================  ===============================  ===============================
+
+The same current flows through fewer feed points. VDD loses the most,
+because its M8 strap at y = 90 um now lies above the notch line and meets
+only the upper arm's straps, and the one at y = 170 um lies above the
+block. Sign-off measures a static IR drop of 1.37% on VDD and 0.92% on VSS
+against 3% (1.11% and 0.92% in ``fec16``), with the worst drop again at the
+shot queue's register file. The chip's supply plan must allow for the
+sign-off command's 67.6 mW with the SRAMs' estimate (67.4 mW for
+``fec16``).
+
+The own power check on the final netlist, at TT with the sign-off run's TT
+parasitics, gives the standard cells' power below. The layout changes the
+wires and the hold buffers but not the activity, so every workload stays
+within 1% of the derivative's.
+
+=============  ======================  ======================  ======
+Workload       ``fec16``               ``fec16_compact``       Target
+=============  ======================  ======================  ======
+Full load      35.349 mW               35.567 mW
+Partial load   9.555 mW, 27.0%         9.568 mW, 26.9%         40%
+Idle           0.749 mW, 2.1%          0.737 mW, 2.1%          15%
+=============  ======================  ======================  ======
+
+Of the standard cells 9.0% are SLVT (8.8% in ``fec16``), and 99.8% of the
+registers are behind clock gates (own checks).
+
+Clock of fec16_compact
+~~~~~~~~~~~~~~~~~~~~~~
+
+The tree is built as in ``fec16``, and then each SRAM's own clock buffer
+is moved two tree buffers up its branch. The macros take their clock ahead
+of their write flops, so the SRAM inputs need almost no hold buffers, while
+the registers of each branch keep their clock.
+
+========================================  ===========  ==========================  ==========================
+Figure                                    Limit        ``fec16``                   ``fec16_compact``
+========================================  ===========  ==========================  ==========================
+Setup, ``func``, SS                       At least 0   +33.8 ps                    +31.0 ps
+Hold, ``func`` and ``shift``, FF          At least 0   +4.0 ps                     +3.8 ps
+Hold, ``func`` and ``shift``, SS          At least 0   +12.6 ps                    +15.2 ps
+Setup, ``shift``, SS                      At least 0   +5,566 ps                   +5,477 ps
+Mean clock arrival at port registers                   298.6 ps (SS), 228.1 ps     288.4 ps (SS), 220.5 ps
+                                                       (TT), 189.9 ps (FF)         (TT), 183.9 ps (FF)
+Clock skew                                             34 ps                       40 ps
+Port registers from the mean arrival      47 ps        11 ps                       10 ps
+Clock-pin slew, TT                        60 ps        42 ps                       43 ps
+Mean arrival at all registers, SS (own)                324.4 ps, 300.9 to          313.2 ps, 296.6 to
+                                                       339.1 ps                    338.5 ps
+========================================  ===========  ==========================  ==========================
+
+The insertion delay at the port registers is 10.2 ps shorter at SS and
+6.0 ps shorter at FF than in ``fec16``, so a chip tree balanced for the
+derivative must be balanced again against the compact derivative's Liberty
+models, which include it. The last row comes from the own report
+``scripts/clock_latency.tcl`` on the final DEF with the sign-off run's SS
+parasitics. The worst setup path runs in the configuration unit's sums,
+from ``pair_first_q`` to ``beat_sum_q``, and the worst hold path at FF from
+the configuration's bound kernel to the sequencer's copy.
+
+The routed layout holds 524 hold buffers: 12 at SRAM inputs, 196 on scan
+inputs and 316 elsewhere (own report ``scripts/hold_buffers.py``), against
+1,181 in ``fec16`` (244, 176 and 761). The same layout without the lift
+had 1,162, with 288 at SRAM inputs. Most of the drop outside the SRAMs is
+on the ingress input registers, whose hold is counted from the register
+nearest the mean clock arrival, so any change of the tree moves it and it
+is not counted as a gain of the lift (run record "Hold at the SRAM
+inputs").
+
+Hand-off set of fec16_compact
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make cmp-final`` writes the routed database and GDS into
+``build/fec16_compact/layout``, with the top ``fec16`` that sign-off reads.
+``make cmp-views`` writes the hand-off views into
+``build/fec16_compact/views`` under the compact derivative's name, each set
+in a session of its own.
+
+===================  ================================================  ==============================================
+View                 File                                              Content
+===================  ================================================  ==============================================
+Netlist              ``fec16_compact.v``                               The final netlist, flat, one module, with the
+                                                                       845 spare cells
+LEF                  ``fec16_compact.lef``                             Abstract with pins, obstructions, the L as
+                                                                       OVERLAP rectangles and the M7 power straps
+Technology LEF       ``fec16_compact_tech.lef``                        The OVERLAP layer that the abstract uses
+Liberty, SS and FF   ``fec16_compact_SS.lib``,                         Timing models, one corner a session
+                     ``fec16_compact_FF.lib``
+SPEF, SS and FF      ``fec16_compact_SS.spef``,                        Parasitics of the routed layout
+                     ``fec16_compact_FF.spef``
+SDC                  ``fec16_compact_func.sdc``,                       Stand-alone constraints of the ``func`` and
+                     ``fec16_compact_shift.sdc``                       ``shift`` modes
+GDS                  ``fec16_compact.gds``                             The merged layout, top cell ``fec16_compact``
+===================  ================================================  ==============================================
+
+The read-back check found no fault in the views. It times every port from
+the stand-alone SDCs with the SS parasitics, with 52.2 ps of setup and
+33.1 ps of hold at the worst port in ``func`` (92.9 ps and 31.4 ps in
+``fec16``) and 5,369.6 ps and 33.1 ps in ``shift``. The abstract's SIZE,
+its OVERLAP outline and its pins are those of the compact layout, so the
+check does not compare them with the derivative's LEF. The floorplan check
+holds the pins' sides and order to ``fec16`` instead. The final netlist is
+proved equivalent to the patched RTL with ``scan_en`` held low, the scan
+shift simulation passes through all 12 chains, and the four-state run
+passes (own checks).
+
 Known limits
 ------------
 
@@ -918,3 +1192,6 @@ Known limits
   software cannot tell the two apart. Its routed layout has 21 endpoints
   within 40 ps at SS, so a metal-only fix on those paths may need new base
   layers.
+* The compact derivative ``fec16_compact`` sends the same status packets
+  as ``fec16`` until its first metal-only change, so only its cell name
+  tells it apart.
