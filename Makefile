@@ -412,5 +412,5 @@ doc/fec16_compact_layout.png: flow/picture.tcl $(CMP_LAYOUT)/final.def
 
 # Placed compact derivative, for the record of its floorplan trial
 doc/fec16_compact_place.png: flow/picture.tcl $(CMP_LAYOUT)/place_detail.def
-	LEVEL=fec16_compact STAGE=place_detail IMAGE=$@ WIDTH=720 QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/picture.tcl \
+	LEVEL=fec16_compact STAGE=place_detail IMAGE=$@ WIDTH=1000 QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/picture.tcl \
 	  > $(CMP_LOGS)/trial_picture.log 2>&1 || { tail -n 30 $(CMP_LOGS)/trial_picture.log; exit 1; }
