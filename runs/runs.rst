@@ -52,6 +52,11 @@ No.  Record                             Commit     Stage reached   WNS      TNS 
 37   021-release-1.4, fec16             3dc4fea    SIGNOFF PASS    +33.8    0        +4.0      0         0        11,276    1,181
 38   021-release-1.4, ECO 2             3dc4fea    SIGNOFF PASS    +33.8    0        +4.0      0         0        11,276    1,181
 39   021-release-1.4, fec16_1g2         3dc4fea    SIGNOFF PASS    +20.0    0        +2.4      0         0        11,314    1,492
+40   022-sram-hold (compact, lift 2)    5fd9b96    final, not      +27.2    0        +6.1      0         0        n/a       524
+                                                   signed off
+41   023-fec16_compact (trial)          8ad1f79    sign-off, FAIL  +30.3    0        +3.6      0         0        11,266    1,162
+                                                   (record)
+42   023-fec16_compact (--record)       f070a77    SIGNOFF PASS    +31.0    0        +3.8      0         0        11,232    524
 ===  =================================  =========  ==============  =======  =======  ========  ========  =======  ========  ============
 
 Run 6's slack and hold are the flow's own figures, since its sign-off run
@@ -87,3 +92,10 @@ record, which had no row for the grade yet. Run 34 is the grade
 ``fec16_1g2`` with the derivative's pins, signed off with ``--record``. Runs 35 to 39
 are release 1.4, rebuilt from an empty build folder with ``make
 signoff``.
+
+Run 40 is a scratch layout of the compact derivative from the clock tree
+on, with the SRAM clock buffers hung two tree buffers higher; its slack and
+hold are the flow's own figures, since it was not signed off. Run 41 is
+the compact derivative's trial, whose sign-off failed only the record,
+which had no row for the level yet, and run 42 the level with the SRAM
+clock lift, signed off with ``--record``.
