@@ -489,8 +489,9 @@ the level's limits.
      - Minor
      - The plan gives the compact's codes, from 0x41 up with bit 62 set,
        and says that the chip knows it by its cell name ``fec16_compact``
-       in the views. The interface's revision field and the known limits
-       do not list the compact yet: open.
+       in the views. The interface's revision field lists the compact's
+       codes, and the integration notes list among the known limits that
+       software cannot tell it from ``fec16`` at run time.
      - Sign-off bench of the level (revision 0 in every status packet)
    * - R44
      - The result table held no SLVT share, gated share, full, partial or
@@ -501,9 +502,10 @@ the level's limits.
      - Moderate
      - The table has the five rows with their limits, pending sign-off,
        and the plan says that the cell share check and the power table
-       hold them on the level's final layout at 941 ps. That both run on
-       this level: open.
-     - Own checks of the level in ``make signoff``: open
+       hold them on the level's final layout at 941 ps. Both run in the
+       level's own checks, which ``make signoff`` calls.
+     - Own checks of the level (``make cmp-own-checks``, run record "The
+       compact derivative")
    * - R45
      - The level's settings say that they change the placement density,
        but they set none. The derivative's 0.62 stays, and the global
@@ -513,8 +515,10 @@ the level's limits.
        channels, on both sides of the tightest routing spot (104% over
        ``u_buffer1_odd``).
      - Minor
-     - Open. The first layout routed with no violations and met setup at
-       +24.2 ps, so the case costs margin only.
+     - The level's settings now say that the placer raises the density to
+       0.65 itself and that the level keeps it. The first layout routed
+       with no violations and met setup at +24.2 ps, so the case costs
+       margin only, and no region for the configuration unit was added.
      - Global placement and detailed routing logs of ``make cmp-final``
        (commit 8ad1f79)
    * - R46
