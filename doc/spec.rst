@@ -1395,20 +1395,27 @@ Usage                  M2      M3      M4      M5      M6      M7      All
 Result of the compact derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
+The level signed off with its SRAM clock buffers hung two tree buffers
+higher (run record "Hold at the SRAM inputs"), which took its hold buffers
+at SRAM inputs from 288 to 12. The compact column comes from the sign-off
+run with ``--record`` on commit f070a77 and the own checks on the same
+build (run record "The compact derivative"), the ``fec16`` column from
+release 1.4's run.
+
 ==========================================  ===========  =================  ==================
 Figure                                      Limit        ``fec16``          ``fec16_compact``
 ==========================================  ===========  =================  ==================
-Bounding box                                38,070 um2   44,789.8 um2       pending sign-off
-Setup, ``func``, SS                         At least 0   +33.8 ps           pending sign-off
-Hold, FF and SS                             At least 0   +4.0 and +12.6 ps  pending sign-off
-Port registers from the mean clock arrival  47 ps        11 ps              pending sign-off
-Static IR drop, VDD and VSS                 3%           1.11% and 0.92%    pending sign-off
-Map cycles                                  3,600        3,264              pending sign-off
-SLVT share of cells                         35% or less  8.8%               pending sign-off
-Flops behind clock gates                    90% or more  99.8%              pending sign-off
-Full load, TT, standard cells                            35.349 mW          pending sign-off
-Partial load                                40% of full  9.555 mW, 27.0%    pending sign-off
-Idle                                        15% of full  0.749 mW, 2.1%     pending sign-off
+Bounding box                                38,070 um2   44,789.8 um2       38,064.7 um2
+Setup, ``func``, SS                         At least 0   +33.8 ps           +31.0 ps
+Hold, FF and SS                             At least 0   +4.0 and +12.6 ps  +3.8 and +15.2 ps
+Port registers from the mean clock arrival  47 ps        11 ps              10 ps
+Static IR drop, VDD and VSS                 3%           1.11% and 0.92%    1.37% and 0.92%
+Map cycles                                  3,600        3,264              3,264
+SLVT share of cells                         35% or less  8.8%               9.0%
+Flops behind clock gates                    90% or more  99.8%              99.8%
+Full load, TT, standard cells                            35.349 mW          35.567 mW
+Partial load                                40% of full  9.555 mW, 27.0%    9.568 mW, 26.9%
+Idle                                        15% of full  0.749 mW, 2.1%     0.737 mW, 2.1%
 ==========================================  ===========  =================  ==================
 
 The layout moves the SLVT share and the power even on an unchanged netlist,
