@@ -1345,8 +1345,11 @@ with the macro grid's M5 straps over each SRAM at its new place, fed where
 the chip's M8 straps cross the M7 straps every 40 um. The same current
 (macros at 13.4 mW) flows into an L 15% smaller, so each feed carries about
 18% more. ``fec16`` measured 1.11% on VDD and 0.92% on VSS at sign-off,
-and we expect about 1.3%, well under 3%. The figure comes from the level's
-sign-off (see `Result of the compact derivative`_).
+and we expected about 1.3%, well under 3%. Sign-off read 1.37% on VDD and
+0.92% on VSS (see `Result of the compact derivative`_). Over the smaller
+outline VDD has 140 feed points against 200 in ``fec16``, since one of its
+M8 straps now lies above the notch line and one above the block, and VSS
+has 140 against 154.
 
 Spare grid
 ~~~~~~~~~~
