@@ -130,8 +130,12 @@ Not run
 
 Sign-off was not run on the scratch layouts, nor the equivalence, power,
 IR or scan checks, so the figures above are the flow's and the report's.
-The compact derivative's own layout was not run with the setting, which
-its level file is yet to take. The scratch levels' reports
+The compact derivative's level took the setting in commit f070a77, and
+its own layout then signed off (run record "The compact derivative").
+On that layout with the sign-off run's FF parasitics the report reads
+12 hold buffers on macro inputs and a worst hold into an SRAM of +5.1 ps
+(``u_tile_store.u_buffer1_odd``, 9 buffers), with every macro's capture
+between 9.6 ps before and 18.7 ps after its launching flop. The scratch levels' reports
 (``macro_hold_FF.txt``, ``macro_hold_SS.txt``, ``eco_timing.txt``,
 ``repair_post_cts_timing.txt`` and ``hold_buffers.txt``) are kept under
 ``build/scratch_base``, ``build/scratch_hold``, ``build/scratch_f16base``,
