@@ -57,6 +57,12 @@ No.  Record                             Commit     Stage reached   WNS      TNS 
 41   023-fec16_compact (trial)          8ad1f79    sign-off, FAIL  +30.3    0        +3.6      0         0        11,266    1,162
                                                    (record)
 42   023-fec16_compact (--record)       f070a77    SIGNOFF PASS    +31.0    0        +3.8      0         0        11,232    524
+43   024-release-1.5, release 1.0.1     fd2fb4e    SIGNOFF PASS    +29.3    0        +3.7      0         0        10,461    746
+44   024-release-1.5, ECO 1             fd2fb4e    SIGNOFF PASS    +29.4    0        +3.7      0         0        10,473    814
+45   024-release-1.5, fec16             fd2fb4e    SIGNOFF PASS    +33.8    0        +4.0      0         0        11,276    1,181
+46   024-release-1.5, ECO 2             fd2fb4e    SIGNOFF PASS    +33.8    0        +4.0      0         0        11,276    1,181
+47   024-release-1.5, fec16_1g2         fd2fb4e    SIGNOFF PASS    +20.0    0        +2.4      0         0        11,314    1,492
+48   024-release-1.5, fec16_compact     fd2fb4e    SIGNOFF PASS    +31.0    0        +3.8      0         0        11,232    524
 ===  =================================  =========  ==============  =======  =======  ========  ========  =======  ========  ============
 
 Run 6's slack and hold are the flow's own figures, since its sign-off run
@@ -98,4 +104,6 @@ on, with the SRAM clock buffers hung two tree buffers higher; its slack and
 hold are the flow's own figures, since it was not signed off. Run 41 is
 the compact derivative's trial, whose sign-off failed only the record,
 which had no row for the level yet, and run 42 the level with the SRAM
-clock lift, signed off with ``--record``.
+clock lift, signed off with ``--record``. Runs 43 to 48
+are release 1.5, rebuilt from an empty build folder with ``make
+signoff``.
