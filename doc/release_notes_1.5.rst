@@ -10,17 +10,20 @@ from (143.37, 87.48). The RTL, netlist and constraints are those of
 macro arrangement, the grid and the spares. The compact derivative sends
 revision 0, like ``fec16``. Releases 1.0.1 and 1.1 of the block,
 ``fec16``, ``fec16_eco2`` and ``fec16_1g2`` keep their RTL and settings,
-since the new clock step is off unless a level sets it. For their
-checksums in this release, see the release run record.
+since the new clock step is off unless a level sets it, and the release
+run gave each of them the checksums of release 1.4.
 
 The figures in these notes come from the compact derivative's whole
 sign-off run with ``--record`` on commit f070a77 (run 42), which ended in
 SIGNOFF PASS with 28 checks passed, and from its own checks on the same
 build (``make cmp-own-checks``), which all passed. The level had no rows in
 the record yet, so the record check wrote 15 figures to
-``runs/signoff.csv`` and compared none. The release run of all six levels
-from an empty build folder with ``make signoff`` is not part of these
-figures: see the release run record.
+``runs/signoff.csv`` and compared none. The release run rebuilt all six
+levels from an empty build folder on commit fd2fb4e with ``make signoff``
+in 159 minutes (run record "Release 1.5 sign-off", runs 43 to 48). Every
+level ended in SIGNOFF PASS with its record check matched, every own check
+passed, the mutant proofs passed 13 of 13, and the compact derivative gave
+the same layout and figures as run 42.
 
 Earlier releases are described in their own notes: `release 1.0
 <release_notes.rst>`_, `releases 1.0.1 and 1.1 <release_notes_1.1.rst>`_,
@@ -160,39 +163,43 @@ Figures of the compact derivative
 
 The ``fec16`` column gives release 1.4's figures (run 37 and its own
 checks, run record "Release 1.4 sign-off"). The ``fec16_compact`` column
-comes from run 42 and its own checks. The last column is left for the
-release run.
+comes from run 42 and its own checks, and the last column from the
+release run (run 48 and its own checks).
 
-===========================================  ============  ==================  ==================  ============
+===========================================  ============  ==================  ==================  =================
 Figure                                       Limit         ``fec16``           ``fec16_compact``   Release run
-===========================================  ============  ==================  ==================  ============
-Sign-off verdict                             SIGNOFF PASS  PASS                PASS                pending
-Bounding box                                 38,070 um2    44,789.8 um2        38,064.7 um2        pending
+===========================================  ============  ==================  ==================  =================
+Sign-off verdict                             SIGNOFF PASS  PASS                PASS                PASS
+Bounding box                                 38,070 um2    44,789.8 um2        38,064.7 um2        38,064.7 um2
                                              (compact)
-Utilization over the L after placement       62% to 68%    55.4%               65.3%               pending
+Utilization over the L after placement       62% to 68%    55.4%               65.3%               65.3%
                                              (compact)
-Setup, ``func``, SS, 5% OCV                  At least 0    +33.8 ps            +31.0 ps            pending
-Hold, FF and SS                              At least 0    +4.0 and +12.6 ps   +3.8 and +15.2 ps   pending
-Port registers from the mean clock arrival   47 ps         11 ps               10 ps               pending
-Mean clock arrival at port registers, SS                   298.6 ps            288.4 ps            pending
-Map cycles, shot rate in a burst             3,600, 99     3,264, 100          3,264, 100          pending
-Standard cells without fill, decap and taps                62,051              61,450              pending
-SLVT share of cells (own)                    35%           8.8%                9.0%                pending
-Flops behind clock gates (own)               90%           99.8%               99.8%               pending
-Full load, TT, standard cells (own)                        35.349 mW           35.567 mW           pending
-Partial load (own)                           40% of full   9.555 mW, 27.0%     9.568 mW, 26.9%     pending
-Idle (own)                                   15% of full   0.749 mW, 2.1%      0.737 mW, 2.1%      pending
-Sign-off power with the SRAM estimates                     67.4 mW             67.6 mW             pending
-Static IR drop, VDD and VSS                  3%            1.11% and 0.92%     1.37% and 0.92%     pending
-DRC and router markers                       0             0                   0                   pending
-Coverage, lines and branches                 90%           99.8%, 98.0%        99.8%, 98.0%        pending
-Mutants caught, all and control logic        85% and 70%   100% and 90%        100% and 90%        pending
-Hold buffers (own)                                         1,181               524                 pending
-===========================================  ============  ==================  ==================  ============
+Setup, ``func``, SS, 5% OCV                  At least 0    +33.8 ps            +31.0 ps            +31.0 ps
+Hold, FF and SS                              At least 0    +4.0 and +12.6 ps   +3.8 and +15.2 ps   +3.8 and +15.2 ps
+Port registers from the mean clock arrival   47 ps         11 ps               10 ps               10 ps
+Mean clock arrival at port registers, SS                   298.6 ps            288.4 ps            288.4 ps
+Map cycles, shot rate in a burst             3,600, 99     3,264, 100          3,264, 100          3,264, 100
+Standard cells without fill, decap and taps                62,051              61,450              61,450
+SLVT share of cells (own)                    35%           8.8%                9.0%                9.0%
+Flops behind clock gates (own)               90%           99.8%               99.8%               99.8%
+Full load, TT, standard cells (own)                        35.349 mW           35.567 mW           35.567 mW
+Partial load (own)                           40% of full   9.555 mW, 27.0%     9.568 mW, 26.9%     9.568 mW, 26.9%
+Idle (own)                                   15% of full   0.749 mW, 2.1%      0.737 mW, 2.1%      0.737 mW, 2.1%
+Sign-off power with the SRAM estimates                     67.4 mW             67.6 mW             67.6 mW
+Static IR drop, VDD and VSS                  3%            1.11% and 0.92%     1.37% and 0.92%     1.37% and 0.92%
+DRC and router markers                       0             0                   0                   0
+Coverage, lines and branches                 90%           99.8%, 98.0%        99.8%, 98.0%        99.8%, 98.0%
+Mutants caught, all and control logic        85% and 70%   100% and 90%        100% and 90%        100% and 90%
+Hold buffers (own)                                         1,181               524                 524
+===========================================  ============  ==================  ==================  =================
 
-Control mutants 102 and 109 survive at the compact derivative as at
-``fec16``. Checksums of the six levels' final layouts: see the release run
-record.
+The mutant row counts both benches. By the main testbench alone, which
+binds at a release, the compact derivative catches 90% of all mutants and
+85% of the control mutants, as ``fec16`` does. Control mutants 102 and 109
+survive at the compact derivative as at ``fec16``. The compact derivative's ``final.def`` has the md5
+49861b0c32860fdc12fb511bfc1ba6b3 and its ``final.v``
+075bca6ff95bb57f1961bc6b5dd6acba in both runs. The release run record
+gives the checksums of all six levels.
 
 What is open
 ------------
@@ -204,12 +211,14 @@ limits), and the compact derivative adds these:
   change, so software cannot tell the two apart. The chip knows it by its
   cell name.
 * The level sets no placement density of its own. The global placer
-  raises the derivative's 0.62 to 0.65 by itself, with a warning, and
+  raises the derivative's 0.62 to 0.65 by itself, with a warning (the
+  level's settings say so), and
   spreads lane group 2 and the configuration unit into the tile store's
   channels (FEC block design review, R45). Global routing's tightest spot
   lies over the tile store at 104% of what detailed routing can fill,
   without overflow.
 * The hold at the SRAM inputs rests on the SRAMs' typical-only views, as
   every SRAM figure does.
-* The release run of all six levels, with its checksums, is pending: see
-  the release run record.
+* The earlier levels keep the tree builder's SRAM clocking, since their
+  layouts are signed off, although a scratch copy of ``fec16`` with the
+  lift had 242 fewer hold buffers at SRAM inputs.
