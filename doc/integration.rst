@@ -477,9 +477,9 @@ Hand-off set of fec16
 ``build/fec16/views``. The views are of the same kinds as the block's and
 are made in the same way, with ``flow/views.tcl`` run once for each set of
 views. Each corner's Liberty model is written in a session of its own, with
-only that corner's libraries loaded. ``make signoff`` builds all four
-levels (release 1.0.1, ECO 1, the derivative and ECO 2) from a clean
-checkout.
+only that corner's libraries loaded. ``make signoff`` builds all six
+levels (release 1.0.1, ECO 1, the derivative, ECO 2, the grade and the
+compact derivative) from a clean checkout.
 
 ===================  ========================================  ==============================================
 View                 File                                      Content

@@ -1898,3 +1898,10 @@ Known limits
   derivative. The routed grade has 21 endpoints within 40 ps at SS, in the
   lanes' accumulate loops, the configuration unit's pair sums and the lane
   groups' controls, and a fix on those paths may need new base layers.
+* The compact derivative also sends revision 0, because the locked
+  testbench must pass unchanged, so only its cell name ``fec16_compact``
+  tells it from ``fec16`` until its first metal-only change, which sends
+  codes from 0x41.
+* Only the compact derivative hangs its SRAM clock buffers higher in the
+  tree. The earlier levels keep the tree builder's SRAM clocking, with 244
+  to 437 hold buffers at SRAM inputs, because their layouts are signed off.
