@@ -122,9 +122,9 @@ of every level, the flow of `fec`, `fec16`, `fec16_1g2` and `fec16_compact`
 through detailed placement with equivalence and the floorplan and scan
 checks, ECO 2's stage on the placed derivative, the scan shift and
 four-state runs of `fec`, and early sign-off on every level, three jobs at
-a time. It took 11 minutes 5 seconds on 15 cores on a clean clone of
-commit 5805823 with nothing else running, whose code and CI targets are
-those of the release run's commit.
+a time. It took 10 minutes 52 seconds on 15 cores on a clean clone of
+commit b544713 with nothing else running (11 minutes 5 seconds on commit
+5805823, with the same code and CI targets).
 
 `make signoff` builds all six levels from a clean checkout to GDS and
 views, runs the whole sign-off of each with its own checks, and runs the
