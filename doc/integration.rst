@@ -288,10 +288,13 @@ inputs and 302 elsewhere (own report ``scripts/hold_buffers.py``).
 ``core_rst_n`` is synchronous and active low, and it is timed as a
 functional input with the 470 ps external delay. It must be held low for at
 least 8 cycles with ``core_clk`` running. Inside the block it passes two
-synchronizer flops and a fan-out register, and for as long as any of them
-holds the reset, ``in_ready`` and ``out_valid`` stay low. ``in_ready`` may
-rise in the first cycle after the reset pipeline clears, and a record
-offered then is taken.
+synchronizer flops and a fan-out register. ``in_ready`` and ``out_valid``
+are low from the second edge that samples ``core_rst_n`` low until the
+reset pipeline has cleared. At that second edge one transfer can still
+complete on each port, and a record taken then belongs to the stream that
+the reset ends. After power-up both ports are unknown until that edge.
+``in_ready`` rises in the cycle after the fourth edge that samples
+``core_rst_n`` high, and a record offered from then on is taken normally.
 
 The block has one clock domain and one reset, so no part of it can be reset
 alone. After a reset it expects the stream to restart at tile 0 and group 0,
@@ -318,12 +321,14 @@ for good. A packet whose third beat comes before beat 0 of a tile applies to
 that tile (section Binding of configuration to tiles), and a tile or packet
 with the wrong number of beats is a framing error (section Framing errors).
 
-Downstream, ``out_ready`` may fall in any cycle. ``out_kind`` and
-``out_data`` hold while ``out_valid`` is high and ``out_ready`` is low.
-Shots leave in arrival order, and a status packet goes ahead of a shot that
-is ready in the same cycle. While the status FIFO is full, ingress holds any
-record that would raise a status, so a long stall downstream can close
-``in_ready``.
+Downstream, ``out_ready`` may fall in any cycle. Once ``out_valid`` is high
+it stays high, with ``out_kind`` and ``out_data`` held, until the packet is
+taken or a reset begins. Shots leave in arrival order. The merge of status
+packets and shots sits ahead of a two-entry output buffer. A status packet
+in the FIFO goes ahead of every shot that has not yet entered that buffer,
+and packets already in it leave first. While the status FIFO is full,
+ingress holds any record that would raise a status, so a long stall
+downstream can close ``in_ready``.
 
 Power and IR drop
 -----------------

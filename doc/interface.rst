@@ -31,9 +31,11 @@ scan_out       out        12     left    Scan chain outputs
 =============  =========  =====  ======  =============================================
 
 ``in_kind``, ``in_last`` and ``in_data`` are sampled only when ``in_valid`` is
-high. ``out_kind`` and ``out_data`` hold while ``out_valid`` is high and
-``out_ready`` is low. ``scan_en`` is low in functional operation. In the RTL
-``scan_out`` is tied low, and the chains are stitched in the layout.
+high. ``in_valid`` may fall before a transfer, and the record is then not
+taken. Once ``out_valid`` is high it stays high, with ``out_kind`` and
+``out_data`` held, until the packet is taken or a reset begins. ``scan_en``
+is low in functional operation. In the RTL ``scan_out`` is tied low, and the
+chains are stitched in the layout.
 
 Number formats
 --------------
@@ -120,9 +122,9 @@ keep these rules.
 
 1. Shot group k uses exposure map k, which is computed from tile k. Group k
    starts after the last beat of tile k.
-2. Tile k + 2 starts after group k - 1 has ended (tiles 0 and 1 may start at
-   once). Within these rules density beats, shots and configuration beats may
-   interleave freely.
+2. Tile k + 2 starts after group k - 1 has ended (tiles 0, 1 and 2 may start
+   at once). Within these rules density beats, shots and configuration beats
+   may interleave freely.
 3. Configuration packets are not interleaved with each other.
 
 A stream that breaks rule 1 or 2 can stall ingress forever, which is a fault
@@ -202,7 +204,8 @@ Code  Status                        Tile field
 1     Configuration accepted        First tile that the configuration applies to
 2     Kernel rejected               First tile that it would have applied to
 3     Density framing error         Tile that closed with the error
-4     Configuration framing error   Tile that the packet would have applied to
+4     Configuration framing error   First tile whose beat 0 follows the record with
+                                    the error
 ====  ============================  =================================================
 
 The revision field tells software which metal layout it talks to. The
@@ -222,8 +225,12 @@ stays as it was, and the status packet (code 2) carries the revision.
 
 Status packets leave in the order of the records that raised them. Their
 place among the shots depends on timing, because the status FIFO and the
-dose pipeline are merged at the egress port. When both are waiting in one
-cycle, the status packet goes first.
+dose pipeline are merged in egress. A status-raising record waits in
+ingress behind the records ahead of it, such as beat 0 of a tile that waits
+for its tile buffer, and its status waits as long. The merge sits ahead of
+a two-entry output buffer. A status packet in the FIFO goes ahead of every
+shot that has not yet entered that buffer, and packets already in it leave
+first.
 
 The status FIFO holds four packets. While it is full, ingress holds any
 record that would raise a status (the third beat of a configuration packet,
@@ -255,11 +262,13 @@ Reset
 -----
 
 ``core_rst_n`` is synchronous and must be held low for at least 8 cycles.
-It passes two synchronizing flops and a fan-out register. While any of these
-stages holds reset, and for the whole time the block is in reset,
-``in_ready`` and ``out_valid`` are low, so neither port accepts or offers a
-transfer. Reset forces every clock-gate enable on, so registers behind a gate
-are cleared too.
+It passes two synchronizing flops and a fan-out register. ``in_ready`` and
+``out_valid`` are low from the second edge that samples ``core_rst_n`` low
+until the reset pipeline has cleared. At that second edge one transfer can
+still complete on each port, and a record taken then belongs to the stream
+that the reset ends. After power-up both ports are unknown until that edge.
+Reset forces every clock-gate enable on, so registers behind a gate are
+cleared too.
 
 Reset clears the tile and group counters, the buffer states, the shot queue,
 the dose pipeline, the status FIFO, the staged configuration and every
@@ -269,8 +278,9 @@ the block expects the stream to restart with tile 0 and group 0, so the
 short-range correction block must be reset with it. Records sent before the
 reset produce no output after it.
 
-``in_ready`` may rise in the first cycle after the reset pipeline clears, and
-a record offered in that cycle is taken normally.
+``in_ready`` rises in the cycle after the fourth edge that samples
+``core_rst_n`` high (the third stage clears at the third such edge), and a
+record offered from then on is taken normally.
 
 Where requests meet
 -------------------
@@ -290,10 +300,13 @@ tile's first beat                 read of it. Beat 0 of the next tile for that b
 Configuration packet and beat 0   Stream order decides. A packet whose third beat precedes beat 0
 of the next tile                  applies to that tile, and ingress delays beat 0 if the kernel
                                   check is still running.
-Full status FIFO and a            The record waits, with ``in_ready`` low, until an entry is
-status-raising record             free. Nothing is dropped.
-Status packet and corrected shot  The status packet goes first.
-both ready
+Full status FIFO and a            The record is taken and waits in ingress until an entry is
+status-raising record             free. One more record can be taken behind it, and ``in_ready``
+                                  is then low until the held record moves on. Nothing is
+                                  dropped.
+Status packet and corrected shot  The merge sits ahead of a two-entry output buffer. A status
+both ready                        packet in the FIFO goes ahead of every shot that has not yet
+                                  entered that buffer, and packets already in it leave first.
 Convolver map write and dose      They never meet, because the convolver writes only a free
 lookup                            buffer and the dose unit reads only a complete one.
 ================================  ==============================================================

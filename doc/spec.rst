@@ -375,9 +375,14 @@ fan-out register drives ``reset``, with which every unit clears its control
 registers, counters, buffer flags, configuration copies and valid bits.
 Datapath registers have no reset, except the egress register of
 ``out_kind``, which is a control output and must be known while
-``out_valid`` is low. While ``core_rst_n`` is low in any of the
-three stages, ``reset_active`` is high. It forces every unit's clock-gate
-enable on and closes both ports.
+``out_valid`` is low. While ``core_rst_n`` is low in any of the three
+stages, ``reset_active`` is high. It forces every unit's clock-gate enable
+on and closes both ports. Both port signals come from registers, so
+``in_ready`` and ``out_valid`` are low from the second edge that samples
+``core_rst_n`` low until the reset pipeline has cleared. At that second edge
+one transfer can still complete on each port, and a record taken then
+belongs to the stream that the reset ends. After power-up both ports are
+unknown until that edge.
 
 ``core_rst_n`` must be held low for at least 8 cycles. The low level passes
 four stages before it reaches every register. Counting the edge at which the
@@ -394,7 +399,7 @@ The block has one clock domain and one reset, so no part of it can be reset
 alone. A reset of this block without the short-range correction block,
 however, leaves upstream in mid-stream, so upstream must be reset with it.
 The FEC block interface, section Reset, gives what a reset clears and when
-``in_ready`` may rise.
+``in_ready`` rises.
 
 Modes and corners
 ~~~~~~~~~~~~~~~~~
