@@ -326,14 +326,14 @@ next tile is complete before the convolver needs it.
 
 The handshakes between units are full flags on the buffers:
 
-=====================  ======================================  ==========================================
+=====================  ======================================  ================================================
 Buffer                 Set when                                Cleared when
-=====================  ======================================  ==========================================
+=====================  ======================================  ================================================
 Tile buffer k mod 2    Tile k closes without error             The row pass of tile k ends
 Map buffer k mod 2     The last write of map k is done         Group k's end passes the exposure lookup
 Shot queue entry       Ingress pushes a shot or group end      The dose unit pops it
-Status FIFO entry      A record raises a status                The status packet leaves the port
-=====================  ======================================  ==========================================
+Status FIFO entry      A record raises a status                The status packet enters egress's output buffer
+=====================  ======================================  ================================================
 
 Ingress writes a tile buffer only while it is not full and the convolver
 reads only a full one, so the two never address one buffer. The convolver
